@@ -1,0 +1,123 @@
+################################
+Waterline-NBLDPC design review
+################################
+
+.. sectnum::
+
+======
+Method
+======
+
+The architecture plan was reviewed before any design work by readers who had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it step by step: area
+and pin counts against the floorplan, timing budgets across the slice boundary and the corners, the
+clock and power plans, and the design's own hazards at resets, clock crossings and stream boundaries.
+They recomputed its budgets and reported only faults that they could show with a failing case. Rows
+R1 to R9 are the result after duplicates were merged. A second reading of the plan gave rows R10 and
+R11. The plan was fixed for every row, and the specification describes the fixed design.
+
+The budgets that were recomputed and found within their limits are the row degrees of the base
+matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
+cycle, the SRAM read path, the pin counts on every edge, the slice outline, the north band, the IR
+shares and the scan capacity.
+
+========
+Findings
+========
+
+The following table lists every finding with the test or run that covers it. A run marked planned
+has not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Early stop on and an error-free frame. VP0 gives a zero syndrome, decoding stops after 0
+       iterations, and the hard-decision buffer, which VP0 does not write, goes out with the previous
+       frame's decisions (unknown for the first frame after reset).
+     - high
+     - VP0 is never tested for early stop, so at least one iteration runs.
+     - test=clean
+   * - R2
+     - A permuted message with metric 0 on two values and 63 elsewhere has eight transformed entries
+       that are exactly zero. A combiner that forms each output as the total less the edge's own with
+       a clamped logarithm gives a wrong message to the zero edge or to the other three.
+     - high
+     - The combiner forms each output from the other three edges directly, with zero flags.
+     - test=tied
+   * - R3
+     - The demodulator runs on the core clock divided by two and holds each beat for two core cycles.
+       A handshake at the full core rate takes each beat twice, or loses beats when ``in_ready``
+       changes on the other edge.
+     - high
+     - New port ``in_phase``. Transfers and changes of ``in_ready`` happen only at demodulator edges,
+       and timing stays single-cycle on ``clk_core``.
+     - test=phase
+   * - R4
+     - ``out_ready`` held low in mid-frame N, then a core reset of minimum length. The core's
+       handshake resets to buffer free, frame M overwrites words 5 to 31 of N, and the late
+       acknowledge of N is taken for M, which is never sent.
+     - high
+     - The output unit holds ack until the last word is accepted, the core's copy of ack resets to
+       busy, and the buffer and status register are not reset.
+     - test=handoff_reset
+   * - R5
+     - A core reset at beat 100 while the source keeps sending. The block counts beats 100 to 255 as
+       a new frame, and every later frame is 100 beats off.
+     - high
+     - Every configuration packet is a frame boundary, and after a core reset metric beats are dropped
+       until the first configuration packet.
+     - test=beat100_reset
+   * - R6
+     - Registering every slice port makes the slice reset two cycles late and synchronous, carries
+       shifted data into the slice reset in scan mode and delays ``scan_en`` by two shift cycles.
+     - medium
+     - Only the chk\_, rd\_ and wr\_ ports are registered. Clock, reset and scan pass straight, the
+       raw reset reaches each slice's own synchronizer, and the top waits 8 cycles after its release
+       before it commands the slices.
+     - scan shift simulation through all 30 chains, test=both_resets
+   * - R7
+     - At LANES = 8 the fourth edge reaches the combiner three cycles later, each transform spans both
+       halves and the minimum waits for the second half, about 26 cycles against the limit of 20. The
+       plan's frame time at LANES = 8 also disagreed with its own check-phase length.
+     - high at LANES = 8
+     - Stage tables for both LANES values. LANES = 8 takes 26 cycles and is not used. The frame budget
+       at LANES = 8 is 4,122 + 10 D cycles.
+     - slice latency assertion, test=workload
+   * - R8
+     - The top's boundary registers balanced to the slice clock pins clock about 1.3 ns (slow) before
+       the slice's internal registers, so 132 inputs per slice miss hold by about 0.7 ns.
+     - medium
+     - The top's clock tree balances its boundary registers to the slices' internal register latency
+       from the slices' timing views.
+     - flat timing of the top with the routed slices, slow and fast (planned)
+   * - R9
+     - The SRAM slow views need about 1.0 ns of hold on data and 0.85 ns on address, so a launch flop at
+       the pins misses hold by about 0.6 ns at the slow corner, on 156 pins per slice and 236 at the
+       top.
+     - medium
+     - Hold is repaired at the slow and the fast corner, or the macro clocks are delayed within the
+       read path's margin. The SRAM channels are sized for the delay cells.
+     - sign-off hold at the slow corner (planned)
+   * - R10
+     - A framer reset in mid-frame clears the acknowledge. If the core frees the buffer when the
+       acknowledge falls, the next frame overwrites frame N, which must be sent again.
+     - medium to high
+     - A separate done signal is raised only after the last word. The core holds req and the buffer
+       until it sees done. The reset values of req, ack, done and the core's copies, and the moment
+       req falls, are specified.
+     - test=framer_reset
+   * - R11
+     - The plan's checks on the code (rank 128, no 4-cycle) accept tables with a weight-3 codeword,
+       for example columns 0, 2 and 5 with zero shifts and coefficient 1. Two bad symbols can then
+       give a wrong frame with a zero syndrome.
+     - high
+     - Coefficients per edge, and a search for low-weight codewords in the model that proves the
+       minimum distance before the tables are frozen.
+     - ``model/test_model.py``, ``model/gen_code.py``

@@ -1,0 +1,10 @@
+########################
+Waterline-NBLDPC decoder
+########################
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   design_review
