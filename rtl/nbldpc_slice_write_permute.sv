@@ -1,0 +1,36 @@
+// ==============================================================
+// nbldpc_slice_write_permute.sv   divide message by edge coefficient
+// ==============================================================
+
+module nbldpc_slice_write_permute
+    import nbldpc_gf16_pkg::*;
+(
+    input  logic [3:0]       coefficient,
+    input  logic [15:0][5:0] in_message,
+    output logic [15:0][5:0] out_message
+);
+
+    logic [3:0] shift;
+    logic [5:0] rotation [5][15];
+
+    assign shift = gf16_log(coefficient);
+
+    // inverse rotation of the read permutation
+    always_comb begin
+        for (int j = 0; j < 15; j++) begin
+            rotation[0][j] = in_message[gf16_power(4'(j))];
+        end
+
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 15; j++) begin
+                rotation[i+1][j] = shift[i] ? rotation[i][(j + (1 << i)) % 15] : rotation[i][j];
+            end
+        end
+
+        out_message[0] = in_message[0];
+        for (int j = 0; j < 15; j++) begin
+            out_message[gf16_power(4'(j))] = rotation[4][j];
+        end
+    end
+
+endmodule
