@@ -1,3 +1,7 @@
+# ==============================================================
+# bad.def   slice floorplan that breaks its targets
+# ==============================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,120 @@
+# ==============================================================
+# flow.mk   grade, synthesis and layout of the decoder levels
+# ==============================================================
+
+PROJECT_ROOT := $(CURDIR)
+BUILD        := $(PROJECT_ROOT)/build
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails
+
+# --------------------------------------------------------------
+# Grade
+# --------------------------------------------------------------
+
+GRADE_DIR         := $(BUILD)/grade
+AGED_CELLS        := $(GRADE_DIR)/sg13g2_stdcell_aged_slow_1p08V_125C.lib
+AGED_EDGE_SRAM    := $(GRADE_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_aged_slow_1p08V_125C.lib
+AGED_CHANNEL_SRAM := $(GRADE_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_aged_slow_1p08V_125C.lib
+CLOCK_RULES       := $(GRADE_DIR)/nbldpc_slice.clock_ndr.tcl $(GRADE_DIR)/nbldpc_top.clock_ndr.tcl
+GRADE_FILES       := $(AGED_CELLS) $(AGED_EDGE_SRAM) $(AGED_CHANNEL_SRAM) $(CLOCK_RULES)
+
+grade: $(GRADE_FILES)
+
+$(GRADE_FILES) &: grade/grade.py
+	python3 grade/grade.py --out $(GRADE_DIR)
+
+# --------------------------------------------------------------
+# Slice synthesis
+# --------------------------------------------------------------
+
+# The design description lists the RTL files in reading order.
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nbldpc_slice.json"))["files"]))')
+SLICE_FUNC_SDC  := constraints/nbldpc_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/nbldpc_slice.shift.sdc
+
+SLICE_BUILD   := $(BUILD)/nbldpc_slice
+SLICE_NETLIST := $(SLICE_BUILD)/synth/synth.v
+
+slice-synth: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): designs/nbldpc_slice.json $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_EDGE_SRAM)
+	mkdir -p $(@D)
+	$(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
+
+# --------------------------------------------------------------
+# Slice layout through placement
+# --------------------------------------------------------------
+
+SLICE_LAYOUT  := $(SLICE_BUILD)/layout
+SLICE_RESULTS := $(SLICE_LAYOUT)/results/ihp-sg13g2/nbldpc_slice/base
+SLICE_PLACED  := $(SLICE_BUILD)/placed.def
+SLICE_HOOKS   := flow/slice_outline.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tracks.tcl \
+                 flow/slice_macros.tcl flow/rows.tcl flow/slice_pdn.tcl flow/check_supplies.tcl \
+                 flow/scan_stitch.tcl flow/slice_pins.tcl flow/write_def.tcl flow/check_layout.tcl \
+                 flow/report_placed.tcl
+SLICE_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(PROJECT_ROOT)/flow/nbldpc_slice.mk \
+             WORK_HOME=$(SLICE_LAYOUT) FLOW_VARIANT=base \
+             OPENROAD_EXE=$(FLOW_LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
+             PROJECT_ROOT=$(PROJECT_ROOT) SLICE_NETLIST=$(SLICE_NETLIST) GRADE_DIR=$(GRADE_DIR)
+
+slice-place: $(SLICE_PLACED)
+
+# The netlist comes from the project's own synthesis, so the stock flow
+# starts at its step 1_synth.
+$(SLICE_PLACED): $(SLICE_NETLIST) $(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/nbldpc_slice.mk $(SLICE_HOOKS)
+	rm -rf $(SLICE_LAYOUT)
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_FUNC_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth do-floorplan do-place
+	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$@.part \
+	    $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_def.log)
+	for mode in func shift; do \
+	    LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=constraints/nbldpc_slice.$$mode.sdc \
+	    LAYOUT_LIBS="$(AGED_CELLS) $(AGED_EDGE_SRAM)" REPORT_DIR=$(SLICE_BUILD)/reports/$$mode \
+	    $(call layout_script,flow/check_layout.tcl,$(SLICE_BUILD)/check_layout.$$mode.log); \
+	done
+	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_FUNC_SDC) \
+	    LAYOUT_LIBS="$(AGED_CELLS) $(AGED_EDGE_SRAM)" REPORT_DIR=$(SLICE_BUILD)/reports/placed \
+	    $(call layout_script,flow/report_placed.tcl,$(SLICE_BUILD)/report_placed.log)
+	cat $(SLICE_BUILD)/reports/placed/summary.txt
+	mv $@.part $@
+
+# --------------------------------------------------------------
+# Checks of the placed slice
+# --------------------------------------------------------------
+
+slice-check: $(SLICE_PLACED)
+	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_PLACED) FLOW_SETTINGS=flow/nbldpc_slice.mk \
+	    $(call layout_script,scripts/check_floorplan.tcl,$(SLICE_BUILD)/check_floorplan.log)
+	cat $(SLICE_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|floorplan)'
+
+# Global routing of the placed slice, outside the flow, to judge the
+# floorplan's congestion.
+slice-route-probe: $(SLICE_PLACED)
+	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_FUNC_SDC) SIGNAL_LAYERS=Metal2-Metal4 \
+	    LAYOUT_LIBS="$(AGED_CELLS) $(AGED_EDGE_SRAM)" REPORT_DIR=$(SLICE_BUILD)/reports/route_probe \
+	    $(call layout_script,flow/route_probe.tcl,$(SLICE_BUILD)/route_probe.log)
+	grep -E '^(Layer|Metal|Total)' $(SLICE_BUILD)/route_probe.log
+
+slice-early: $(SLICE_PLACED)
+	signoff run signoff/nbldpc_slice.toml --early $(SLICE_PLACED)
+
+slice-layout: slice-place slice-check slice-early
+
+# A floorplan that breaks the targets must fail the check.
+check-floorplan-fails:
+	mkdir -p $(BUILD)/tests
+	if LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=tests/cases/floorplan_bad/bad.def \
+	    FLOW_SETTINGS=tests/cases/floorplan_bad/settings.mk \
+	    $(LAYOUT_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/tests/floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; \
+	fi
+	grep -c '^FAIL' $(BUILD)/tests/floorplan_bad.log

@@ -1,0 +1,70 @@
+# ==============================================================
+# nbldpc_slice.mk   layout settings of the check-node slice
+# ==============================================================
+
+# The including make file sets PROJECT_ROOT, SLICE_NETLIST and GRADE_DIR.
+
+export DESIGN_NAME         = nbldpc_slice
+export DESIGN_NICKNAME     = nbldpc_slice
+export PLATFORM            = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/nbldpc_slice.func.sdc
+
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM     = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS     = $(KIT_SRAM)/lef/$(SRAM).lef
+export ADDITIONAL_GDS      = $(KIT_SRAM)/gds/$(SRAM).gds
+
+# --------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(GRADE_DIR)/sg13g2_stdcell_aged_slow_1p08V_125C.lib \
+                             $(GRADE_DIR)/$(SRAM)_aged_slow_1p08V_125C.lib
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES           = $(SLOW_LIB_FILES)
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+# Placement adds port and repair buffers, about 6% of the netlist's
+# cell area, which the outline allows for.
+export SLICE_ASPECT        = 1.4
+export SLICE_UTILIZATION   = 0.46
+export SLICE_PLACE_GROWTH  = 1.06
+export CORE_MARGIN         = 4.0
+
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/slice_outline.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MAKE_TRACKS         = $(PROJECT_ROOT)/flow/tracks.tcl
+export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice_macros.tcl
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/rows.tcl
+
+# Signals may use Metal1 to Metal4. Metal1 holds the rails and is
+# reached at cell pins only, so the router's lowest layer is Metal2.
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal4
+
+# --------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------
+
+export PDN_TCL             = $(PROJECT_ROOT)/flow/slice_pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/check_supplies.tcl
+
+# --------------------------------------------------------------
+# Placement and scan
+# --------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/slice_pins.tcl
+
+export SCAN_CHAINS                   = 6
+export SCAN_CHAIN_MAX                = 1000

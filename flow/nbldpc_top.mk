@@ -1,0 +1,72 @@
+# ==============================================================
+# nbldpc_top.mk   layout settings of the decoder top
+# ==============================================================
+
+# The including make file sets PROJECT_ROOT, TOP_NETLIST, GRADE_DIR,
+# SLICE_LEF and SLICE_LIB.
+
+export DESIGN_NAME     = nbldpc_top
+export DESIGN_NICKNAME = nbldpc_top
+export PLATFORM        = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/nbldpc_top.func.sdc
+
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM     = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(SRAM).lef $(SLICE_LEF)
+export ADDITIONAL_GDS  = $(KIT_SRAM)/gds/$(SRAM).gds
+
+# --------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(GRADE_DIR)/sg13g2_stdcell_aged_slow_1p08V_125C.lib \
+                        $(GRADE_DIR)/$(SRAM)_aged_slow_1p08V_125C.lib \
+                        $(SLICE_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(SLICE_LIB)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+
+export TOP_ASPECT         = 2.0
+export TOP_EDGE_MARGIN    = 20.16
+export TOP_SLICE_CHANNEL  = 40.0
+export TOP_PIN_ROW        = 100.0
+export TOP_SRAM_GAP       = 30.0
+export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/top_tracks.tcl
+
+export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/rows.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/check_supplies.tcl
+
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+
+export TOP_PIN_ORDER        = $(PROJECT_ROOT)/flow/top_pins.order
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_pins.tcl
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+
+export REMOVE_ABC_BUFFERS            = 1
+export PLACE_DENSITY                 = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top_scan_stitch.tcl
+
+export SCAN_CHAINS    = 6
+export SCAN_CHAIN_MAX = 1000

@@ -1,0 +1,13 @@
+run,level,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,route_overflow_tracks,drc,cell_area_um2,utilization_pct,record
+r01,grade,aged libraries,,,,,,,,r01_grade.rst
+r02,nbldpc_slice,power grid (PDN-0179),,,,,,,,r02_grid_channels.rst
+r03,nbldpc_slice,placed,0.259,0.00,-0.611,,,574584,49.1,r03_outline.rst
+r04,nbldpc_slice,placed,0.279,0.00,-0.630,,,572432,46.4,r03_outline.rst
+r05,nbldpc_slice,placed,0.065,0.00,-0.617,,,569852,46.2,r05_capture_bands.rst
+r06,nbldpc_slice,placed,0.375,0.00,-0.496,107010,,570172,46.2,r05_capture_bands.rst
+r07,nbldpc_slice,placed,0.530,0.00,-0.594,86683,,569123,46.2,r07_via_walls.rst
+r08,nbldpc_slice,placed,-4.841,-119.33,-0.600,101809,,570006,46.2,r07_via_walls.rst
+r09,nbldpc_slice,placed,0.328,0.00,-0.567,87047,,568548,46.1,r07_via_walls.rst
+r10,nbldpc_slice,placed,0.356,0.00,-0.591,86505,,567965,46.1,r07_via_walls.rst
+r11,nbldpc_slice,placed,-0.068,-0.63,-0.608,13,,568998,46.1,r07_via_walls.rst
+r12,nbldpc_slice,placed,0.335,0.00,-0.561,1,,568613,46.1,r12_slice_placed.rst
