@@ -210,12 +210,13 @@ module nbldpc_sequencer
     assign write_pair      = items[11].pair;
     assign write_index     = items[11].index;
 
-    // The channel read lags the slice read by 3 cycles, so that both
-    // arrive at the variable-node unit in the same cycle.
-    assign store_read   = items[4].valid;
+    // The channel read lags the slice read by 4 cycles, so that the
+    // metric reaches the variable-node unit's sum stage straight from
+    // the macro capture flops, a cycle after the messages.
+    assign store_read   = items[5].valid;
     assign store_buffer = decode_buffer;
-    assign store_pair   = items[4].pair;
-    assign store_index  = items[4].index;
+    assign store_pair   = items[5].pair;
+    assign store_index  = items[5].index;
 
     // ----------------------------------------------------------
     // Check-phase commands

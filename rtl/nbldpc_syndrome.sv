@@ -19,7 +19,6 @@ module nbldpc_syndrome
 );
 
     logic [3:0][31:0][3:0] syndrome;
-    logic [3:0][31:0]      nonzero;
     logic [3:0][5:0]       bank_count;
 
     for (genvar slice = 0; slice < 4; slice++) begin : gen_bank
@@ -74,31 +73,19 @@ module nbldpc_syndrome
         // Count of the bank
         // ------------------------------------------------------
 
-        logic [15:0][1:0] sum2;
-        logic [7:0][2:0]  sum4;
-        logic [3:0][3:0]  sum8;
-        logic [1:0][4:0]  sum16;
+        logic [31:0] nonzero;
+        logic [5:0]  count;
 
         always_comb begin
-            for (int i = 0; i < 16; i++) begin
-                sum2[i] = 2'(nonzero[slice][2 * i]) + 2'(nonzero[slice][2 * i + 1]);
-            end
-            for (int i = 0; i < 8; i++) begin
-                sum4[i] = 3'(sum2[2 * i]) + 3'(sum2[2 * i + 1]);
-            end
-            for (int i = 0; i < 4; i++) begin
-                sum8[i] = 4'(sum4[2 * i]) + 4'(sum4[2 * i + 1]);
-            end
-            for (int i = 0; i < 2; i++) begin
-                sum16[i] = 5'(sum8[2 * i]) + 5'(sum8[2 * i + 1]);
+            count = '0;
+            for (int row = 0; row < 32; row++) begin
+                nonzero[row] = syndrome[slice][row] != 4'd0;
+                count        = count + 6'(nonzero[row]);
             end
         end
 
         always_ff @(posedge clk) begin
-            for (int row = 0; row < 32; row++) begin
-                nonzero[slice][row] <= syndrome[slice][row] != 4'd0;
-            end
-            bank_count[slice] <= 6'(sum16[0]) + 6'(sum16[1]);
+            bank_count[slice] <= count;
         end
 
     end

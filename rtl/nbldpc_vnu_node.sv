@@ -3,33 +3,34 @@
 // ==============================================================
 
 module nbldpc_vnu_node (
-    input  logic        clk_input,
-    input  logic        clk_sum,
-    input  logic        clk_minimum,
-    input  logic        clk_normalize,
+    input  logic             clk_input,
+    input  logic             clk_sum,
+    input  logic             clk_minimum,
+    input  logic             clk_normalize,
 
-    input  logic        zero_messages,
-    input  logic [95:0] metric,
-    input  logic [95:0] message_lower,
-    input  logic [95:0] message_upper,
+    input  logic             zero_messages,
+    input  logic [15:0][5:0] metric,
+    input  logic [95:0]      message_lower,
+    input  logic [95:0]      message_upper,
 
-    output logic [95:0] update_lower,
-    output logic [95:0] update_upper,
-    output logic [3:0]  decision
+    output logic [95:0]      update_lower,
+    output logic [95:0]      update_upper,
+    output logic [3:0]       decision
 );
 
     // ----------------------------------------------------------
-    // Input registers
+    // Message registers
     // ----------------------------------------------------------
 
-    logic [15:0][5:0] metric_q;
+    // The channel metric has no register here. It comes straight from
+    // the capture flops at the channel-store macros, one cycle after
+    // the messages.
     logic [15:0][5:0] lower_q;
     logic [15:0][5:0] upper_q;
 
     always_ff @(posedge clk_input) begin
-        metric_q <= metric;
-        lower_q  <= zero_messages ? '0 : message_lower;
-        upper_q  <= zero_messages ? '0 : message_upper;
+        lower_q <= zero_messages ? '0 : message_lower;
+        upper_q <= zero_messages ? '0 : message_upper;
     end
 
     // ----------------------------------------------------------
@@ -45,9 +46,9 @@ module nbldpc_vnu_node (
 
     always_ff @(posedge clk_sum) begin
         for (int a = 0; a < 16; a++) begin
-            toward_lower[a] <= 7'(metric_q[a]) + 7'(upper_q[a]);
-            toward_upper[a] <= 7'(metric_q[a]) + 7'(lower_q[a]);
-            total[a]        <= 8'(metric_q[a]) + 8'(lower_q[a]) + 8'(upper_q[a]);
+            toward_lower[a] <= 7'(metric[a]) + 7'(upper_q[a]);
+            toward_upper[a] <= 7'(metric[a]) + 7'(lower_q[a]);
+            total[a]        <= 8'(metric[a]) + 8'(lower_q[a]) + 8'(upper_q[a]);
         end
     end
 
