@@ -3,7 +3,7 @@
 # ==============================================================
 
 # The including make file sets PROJECT_ROOT, TOP_NETLIST, GRADE_DIR,
-# SLICE_LEF and SLICE_LIB.
+# SLICE_LEF, SLICE_LIB and SLICE_FAST_LIB.
 
 export DESIGN_NAME     = nbldpc_top
 export DESIGN_NICKNAME = nbldpc_top
@@ -28,7 +28,7 @@ export SLOW_LIB_FILES = $(GRADE_DIR)/sg13g2_stdcell_aged_slow_1p08V_125C.lib \
                         $(SLICE_LIB)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib \
-                        $(SLICE_LIB)
+                        $(SLICE_FAST_LIB)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # --------------------------------------------------------------
@@ -44,11 +44,11 @@ export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/top_tracks.tcl
 
-export MACRO_PLACE_HALO    = 10 10
-export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
-export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/rows.tcl
-export PDN_TCL             = $(PROJECT_ROOT)/flow/top_pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/check_supplies.tcl
+export MACRO_PLACE_HALO     = 10 10
+export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/top_macros.tcl
+export TAPCELL_TCL          = $(PROJECT_ROOT)/flow/rows.tcl
+export PDN_TCL              = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/check_supplies.tcl
 
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -64,9 +64,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_pins.tcl
 # Placement
 # --------------------------------------------------------------
 
-export REMOVE_ABC_BUFFERS            = 1
-export PLACE_DENSITY                 = 0.55
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top_scan_stitch.tcl
+export REMOVE_ABC_BUFFERS               = 1
+export PLACE_DENSITY                    = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(PROJECT_ROOT)/flow/top_scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL             = $(PROJECT_ROOT)/flow/top_free_test_pins.tcl
+export PRE_RESIZE_TCL                   = $(PROJECT_ROOT)/flow/top_free_test_pins.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/top_free_test_pins.tcl
 
 export SCAN_CHAINS    = 6
 export SCAN_CHAIN_MAX = 1000

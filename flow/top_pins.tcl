@@ -15,42 +15,8 @@ set die_top    [expr {double([$die yMax]) / $dbu}]
 # Pin order
 # --------------------------------------------------------------
 
-# Each edge holds a list of segments, and a new segment starts at the
-# line "middle".
-set file [open $::env(TOP_PIN_ORDER)]
-set edges {}
-set edge ""
-foreach line [split [read $file] \n] {
-    set word [string trim $line]
-    if {$word eq "" || [string index $word 0] eq "#"} continue
-    if {$word in {north south east west}} {
-        set edge $word
-        dict set edges $edge {{}}
-    } elseif {$word eq "middle"} {
-        dict lappend edges $edge {}
-    } else {
-        set segments [dict get $edges $edge]
-        lset segments end [concat [lindex $segments end] [list $word]]
-        dict set edges $edge $segments
-    }
-}
-close $file
-
-proc bus_bits {block bus} {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {$name eq $bus} {
-            lappend bits [list 0 $name]
-        } elseif {[regexp "^$bus\\\[(\\d+)\\\]\$" $name -> index]} {
-            lappend bits [list $index $name]
-        }
-    }
-    if {![llength $bits]} {
-        utl::error FLW 951 "No port of $bus on [$block getName]."
-    }
-    lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}
-}
+source [file join [file dirname [info script]] top_pin_order.tcl]
+set edges [read_pin_order $::env(TOP_PIN_ORDER)]
 
 set placed {}
 dict for {edge segments} $edges {
@@ -58,7 +24,11 @@ dict for {edge segments} $edges {
     foreach segment $segments {
         set pins {}
         foreach bus $segment {
-            lappend pins {*}[bus_bits $block $bus]
+            set bits [bus_bits $block $bus]
+            if {![llength $bits]} {
+                utl::error FLW 951 "No port of $bus on [$block getName]."
+            }
+            lappend pins {*}$bits
         }
         lappend expanded $pins
         lappend placed {*}$pins
@@ -76,7 +46,8 @@ if {[llength $placed] != [llength [lsort -unique $placed]] || [llength $placed] 
 # --------------------------------------------------------------
 
 # The segment before "middle" fills the west half and the one after it
-# starts at the midpoint, so clk_core enters at the middle of the edge.
+# starts at the midpoint, at the same pitch or less, so clk_core enters
+# at the middle of the edge.
 set corner_gap  40.0
 set track_x     0.48
 set track_y     0.42
@@ -86,7 +57,7 @@ set middle [expr {($die_left + $die_right) / 2}]
 
 lassign [dict get $edges north] west_half east_half
 set west_pitch [expr {($middle - $left) / [llength $west_half]}]
-set east_pitch [expr {($right - $middle) / ([llength $east_half] - 1)}]
+set east_pitch [expr {min($west_pitch, ($right - $middle) / ([llength $east_half] - 1))}]
 
 set index 0
 foreach pin $west_half {
@@ -126,3 +97,11 @@ foreach pin $west_pins {
 
 utl::report [format "Top pins: %d north (pitch %.2f um west of the middle, %.2f um east), %d west (pitch %.2f um)" \
     [expr {[llength $west_half] + [llength $east_half]}] $west_pitch $east_pitch [llength $west_pins] $west_pitch_y]
+
+# --------------------------------------------------------------
+# Boundary registers
+# --------------------------------------------------------------
+
+# The flow writes the placement before its own hook after this step, so
+# the strips at the pins are made here.
+source [file join [file dirname [info script]] top_regions.tcl]

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     dict incr clocks $clock
 }
 set flop_count [llength $flops]
-if {$flop_count + 1 > $chain_count * $chain_limit} {
+if {$flop_count > $chain_count * $chain_limit} {
     utl::error FLW 962 "$flop_count scan flops do not fit $chain_count chains of $chain_limit."
 }
 
@@ -96,10 +96,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # The latch is open while clk_framer is low, so a bit launched by the
 # last framer flop is held for half a shift cycle past the edge that
 # the first core flop captures, whatever the skew between the trees.
-proc stitch {first_pin previous} {
-    $first_pin disconnect
-    $first_pin connect $previous
-}
 
 set lockup ""
 if {[llength $framer_flops]} {
@@ -142,7 +138,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set previous [[$inst findITerm Q] getNet]
             continue
         }
-        stitch [$inst findITerm SCD] $previous
+        set data [$inst findITerm SCD]
+        $data disconnect
+        $data connect $previous
         set previous [[$inst findITerm Q] getNet]
         incr flop_total
     }
