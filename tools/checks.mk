@@ -2,7 +2,7 @@
 # checks.mk   equivalence, reset and scan checks of the project
 # ==============================================================
 
-.PHONY: slice-eqcheck eqcheck-fails xcheck xcheck-fails slice-scan-sim scan-sim-fails top-scan-sim checks
+.PHONY: slice-equivalence equivalence-fails xcheck xcheck-fails slice-scan-sim scan-sim-fails top-scan-sim checks
 
 CHECKS         := build/checks
 CHECK_THREADS  := 4
@@ -12,7 +12,7 @@ EDGE_MODELS    := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bi
 CHANNEL_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-checks: slice-eqcheck eqcheck-fails xcheck xcheck-fails slice-scan-sim scan-sim-fails
+checks: slice-equivalence equivalence-fails xcheck xcheck-fails slice-scan-sim scan-sim-fails
 
 # $(call simulate,TOP,LOG,FILES AND OPTIONS)
 # Passes only on the bench's own PASS line, so that a run which ends
@@ -48,22 +48,22 @@ $(SLICE_PLACED_NETLIST): $(SLICE_PLACED) scripts/write_netlist.tcl
 EQCHECK_SLICE = SLICE_RTL="$(SLICE_RTL)" AGED_CELLS=$(AGED_CELLS) AGED_EDGE_SRAM=$(AGED_EDGE_SRAM) \
                 SLICE_STAGES=$(SLICE_BUILD)/synth/stages tools/eqcheck_slice.sh
 
-slice-eqcheck: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) tools/eqcheck_slice.sh tools/eqcheck_slice.yaml
+slice-equivalence: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) tools/eqcheck_slice.sh tools/eqcheck_slice.yaml
 	$(EQCHECK_SLICE) $(CHECKS)/slice_eqcheck $(SLICE_PLACED_NETLIST)
 
 # One XOR of the placed netlist is turned into an XNOR. Only a verdict
 # of not equivalent (exit 1) passes, since a refused or undecided run
 # shows nothing about the proof.
-eqcheck-fails: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) tools/eqcheck_slice.sh tools/eqcheck_slice.yaml
+equivalence-fails: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) tools/eqcheck_slice.sh tools/eqcheck_slice.yaml
 	mkdir -p $(CHECKS)/eqcheck_fails
 	awk -f tests/cases/eqcheck_inverted_input/invert_input.awk $(SLICE_PLACED_NETLIST) \
 	    > $(CHECKS)/eqcheck_fails/inverted.v
 	status=0; \
 	$(EQCHECK_SLICE) $(CHECKS)/eqcheck_fails/run $(CHECKS)/eqcheck_fails/inverted.v "inverted input" || status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	    echo "PASS eqcheck-fails: the inverted input was found"; \
+	    echo "PASS equivalence-fails: the inverted input was found"; \
 	else \
-	    echo "FAIL eqcheck-fails: exit $$status where 1 was expected"; exit 1; \
+	    echo "FAIL equivalence-fails: exit $$status where 1 was expected"; exit 1; \
 	fi
 
 # --------------------------------------------------------------
