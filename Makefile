@@ -1,0 +1,57 @@
+# ==============================================================
+# Makefile   decoder build, checks and hand-off
+# ==============================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+THREADS     ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+-include flow/top.mk
+include tools/checks.mk
+
+.PHONY: all ci model check-model lock bench mutants coverage early signoff handoff clean
+
+all: ci
+
+# --------------------------------------------------------------
+# Reference model and generated tables
+# --------------------------------------------------------------
+
+model:
+	$(PYTHON) model/gen_code.py
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) model/test_model.py
+
+# --------------------------------------------------------------
+# Sign-off command, function groups
+# --------------------------------------------------------------
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+mutants:
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only mutants --out build/signoff/mutants_slice
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants --out build/signoff/mutants_top
+
+coverage:
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only coverage --out build/signoff/coverage_slice
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only coverage --out build/signoff/coverage_top
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early
+
+clean:
+	rm -rf build/*
