@@ -72,13 +72,15 @@
     "plusargs": [
       "+test=noisy",
       "+test=clean",
-      "+test=config",
       "+test=tied",
-      "+test=phase +seed=1",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=handoff_reset",
-      "+test=beat100_reset",
-      "+test=framer_reset",
-      "+test=both_resets +seed=2",
+      "+test=core_reset",
+      "+test=framer_reset +seed=5",
+      "+test=both_resets +seed=3",
+      "+test=both_resets +seed=4",
+      "+test=config",
       "+test=workload"
     ]
   },

@@ -58,7 +58,7 @@ has not yet been made.
      - high
      - New port ``in_phase``. Transfers and changes of ``in_ready`` happen only at demodulator edges,
        and timing stays single-cycle on ``clk_core``.
-     - test=phase
+     - test=stalls (seeds 1 and 2)
    * - R4
      - ``out_ready`` held low in mid-frame N, then a core reset of minimum length. The core's
        handshake resets to buffer free, frame M overwrites words 5 to 31 of N, and the late
@@ -73,7 +73,7 @@ has not yet been made.
      - high
      - Every configuration packet is a frame boundary, and after a core reset metric beats are dropped
        until the first configuration packet.
-     - test=beat100_reset
+     - test=core_reset
    * - R6
      - Registering every slice port makes the slice reset two cycles late and synchronous, carries
        shifted data into the slice reset in scan mode and delays ``scan_en`` by two shift cycles.

@@ -4,6 +4,7 @@
 
 module nbldpc_crossbar
     import nbldpc_schedule_pkg::*;
+    import nbldpc_code_pkg::*;
 (
     input  logic             clk,
     input  logic             rst_n,
@@ -101,8 +102,11 @@ module nbldpc_crossbar
     // Read routing
     // ----------------------------------------------------------
 
+    // The table is indexed in place, not through slice_of_port: with line
+    // coverage on, the simulator evaluated that call in a continuous
+    // assignment out of order and swapped the ports of a new column pair.
     for (genvar port = 0; port < 4; port++) begin : gen_port
-        assign port_message[port] = read_data[slice_of_port(2'(port), capture_pair)];
+        assign port_message[port] = read_data[COLUMN_ROW[2 * int'(capture_pair) + port / 2][port % 2]];
     end
 
 endmodule
