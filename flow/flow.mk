@@ -8,7 +8,9 @@ KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails
+.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails \
+        slice-cts slice-grt slice-route slice-gds slice-views slice-picture slice-signoff-layout \
+        slice-clock-slew
 
 # --------------------------------------------------------------
 # Grade
@@ -57,6 +59,7 @@ SLICE_HOOKS   := flow/slice_outline.tcl flow/scan_cells.tcl flow/scan_swap.tcl f
                  flow/report_placed.tcl
 SLICE_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SLICE_FLOW_SDC  := constraints/nbldpc_slice.flow.sdc
 
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(PROJECT_ROOT)/flow/nbldpc_slice.mk \
@@ -118,3 +121,123 @@ check-floorplan-fails:
 	    echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; \
 	fi
 	grep -c '^FAIL' $(BUILD)/tests/floorplan_bad.log
+
+# --------------------------------------------------------------
+# Slice clock tree, routing and final database
+# --------------------------------------------------------------
+
+SLICE_CTS_DB    := $(SLICE_RESULTS)/4_cts.odb
+SLICE_GRT_DB    := $(SLICE_RESULTS)/5_1_grt.odb
+SLICE_ROUTE_DB  := $(SLICE_RESULTS)/5_route.odb
+SLICE_FINAL_DB  := $(SLICE_RESULTS)/6_final.odb
+SLICE_FINAL_DEF := $(SLICE_BUILD)/final.def
+SLICE_FINAL_GDS := $(SLICE_BUILD)/final.gds
+SLICE_LIBS      := $(AGED_CELLS) $(AGED_EDGE_SRAM)
+
+# $(call slice_report,DATABASE,STAGE)
+slice_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(SLICE_FLOW_SDC) LAYOUT_LIBS="$(SLICE_LIBS)" \
+               REPORT_DIR=$(SLICE_BUILD)/reports/$(2) \
+               $(call layout_script,flow/slice_report.tcl,$(SLICE_BUILD)/report_$(2).log); \
+               cat $(SLICE_BUILD)/reports/$(2)/summary.txt
+
+slice-cts: $(SLICE_CTS_DB)
+
+$(SLICE_CTS_DB): $(SLICE_PLACED) $(SLICE_FLOW_SDC) flow/cts_repair.tcl flow/slice_report.tcl
+	$(SLICE_FLOW) do-cts
+	$(call slice_report,$@,cts)
+
+slice-grt: $(SLICE_GRT_DB)
+
+$(SLICE_GRT_DB): $(SLICE_CTS_DB) flow/route_global.tcl flow/slice_clock_trunks.tcl tools/route_clock_layers.tcl
+	$(SLICE_FLOW) do-5_1_grt
+	$(call slice_report,$@,grt)
+
+$(SLICE_ROUTE_DB): $(SLICE_GRT_DB)
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_FINAL_DB): $(SLICE_ROUTE_DB)
+	$(SLICE_FLOW) do-finish
+
+slice-route: $(SLICE_FINAL_DEF)
+
+$(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) flow/route_clock_check.tcl flow/slice_report.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_final_def.log)
+	$(call slice_report,$<,final)
+	LAYOUT_DB=$< REPORT_DIR=$(SLICE_BUILD)/reports/final \
+	    $(call layout_script,flow/route_clock_check.tcl,$(SLICE_BUILD)/route_clock_check.log)
+	tail -3 $(SLICE_BUILD)/route_clock_check.log
+	mv $@.part $@
+# --------------------------------------------------------------
+# Slice GDS, hand-off views and picture
+# --------------------------------------------------------------
+
+SLICE_VIEWS     := $(SLICE_BUILD)/views
+SLICE_VIEW_SDC  := $(SLICE_VIEWS)/nbldpc_slice.sdc
+SLICE_VIEW_LEF  := $(SLICE_VIEWS)/nbldpc_slice.lef
+SLICE_PICTURE   := doc/images/nbldpc_slice.png
+SLICE_SRAM_LIB  := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+SLICE_VIEW_LIBS_aged_slow_1p08V_125C := $(AGED_CELLS) $(AGED_EDGE_SRAM)
+SLICE_VIEW_LIBS_typ_1p20V_25C        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_SRAM_LIB)_typ_1p20V_25C.lib
+SLICE_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM_LIB)_fast_1p32V_m55C.lib
+SLICE_CORNERS   := aged_slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+slice-gds: $(SLICE_FINAL_GDS)
+
+# The stock merge streams the final DEF from its own folder, where the
+# technology file finds its LEFs.
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF)
+	$(SLICE_FLOW) do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+slice-views: $(SLICE_VIEW_LEF)
+
+# The timing views are written from the functional constraints without
+# their set_driving_cell lines, which would put the slow library's
+# port driver into every arc.
+$(SLICE_VIEW_LEF): $(SLICE_FINAL_DEF) $(SLICE_FUNC_SDC) flow/views_slice.tcl
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' $(SLICE_FUNC_SDC) > $(SLICE_VIEW_SDC)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/nbldpc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/nbldpc_slice.spef
+	for corner in $(SLICE_CORNERS); do \
+	    case $$corner in \
+	        aged_slow_1p08V_125C) libs="$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C)"; lef=$@.part ;; \
+	        typ_1p20V_25C)        libs="$(SLICE_VIEW_LIBS_typ_1p20V_25C)"; lef= ;; \
+	        fast_1p32V_m40C)      libs="$(SLICE_VIEW_LIBS_fast_1p32V_m40C)"; lef= ;; \
+	    esac; \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(SLICE_FINAL_DB) VIEW_SDC=$(SLICE_VIEW_SDC) \
+	    VIEW_SPEF=$(SLICE_VIEWS)/nbldpc_slice.spef VIEW_DIR=$(SLICE_VIEWS) \
+	    VIEW_LEF=$$lef \
+	    $(call layout_script,flow/views_slice.tcl,$(SLICE_VIEWS)/views_$$corner.log); \
+	done
+	mv $@.part $@
+
+# The picture is generated and committed beside this rule.
+slice-picture: $(SLICE_FINAL_DEF)
+	mkdir -p $(dir $(SLICE_PICTURE))
+	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_slice.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	cp $(BUILD)/nbldpc_slice.png $(SLICE_PICTURE)
+
+# Layout checks of sign-off, for a run between layouts.
+slice-signoff-layout: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+	    --out build/signoff/slice_layout
+
+# The clock tree's pin slews at each corner and mode, against the
+# SDC's clock-path limit.
+slice-clock-slew: $(SLICE_VIEW_LEF)
+	for corner in $(SLICE_CORNERS); do \
+	    case $$corner in \
+	        aged_slow_1p08V_125C) libs="$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C)" ;; \
+	        typ_1p20V_25C)        libs="$(SLICE_VIEW_LIBS_typ_1p20V_25C)" ;; \
+	        fast_1p32V_m40C)      libs="$(SLICE_VIEW_LIBS_fast_1p32V_m40C)" ;; \
+	    esac; \
+	    for mode in func shift; do \
+	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$$libs" \
+	        LAYOUT_DB=$(SLICE_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_slice.$$mode.sdc \
+	        LAYOUT_SPEF=$(SLICE_VIEWS)/nbldpc_slice.spef \
+	        $(call layout_script,flow/route_clock_slew.tcl,$(SLICE_BUILD)/clock_slew_$${corner}_$$mode.log); \
+	        tail -2 $(SLICE_BUILD)/clock_slew_$${corner}_$$mode.log; \
+	    done; \
+	done

@@ -68,3 +68,33 @@ export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/slice_pins.tcl
 
 export SCAN_CHAINS                   = 6
 export SCAN_CHAIN_MAX                = 1000
+
+# --------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the leaves of the tree too. The
+# slew aim of 0.25 ns at the aged corner keeps the register clock pins
+# within the typical corner's 150 ps.
+export CTS_ARGS               = -sink_clustering_size 8 -max_slew 0.25 -max_skew 0.15 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SLICE_TIMING_SDC       = $(PROJECT_ROOT)/constraints/nbldpc_slice.flow.sdc
+
+# The SRAMs' slow views ask about 1 ns of hold at their inputs.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.05
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/tools/route_clock_layers.tcl
+export SLICE_CLOCK_RULE              = $(GRADE_DIR)/nbldpc_slice.clock_ndr.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+
+# Decap cells break the kit's rule M1.b, so only plain fill is used.
+export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS           = 1

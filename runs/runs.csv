@@ -11,3 +11,8 @@ r09,nbldpc_slice,placed,0.328,0.00,-0.567,87047,,568548,46.1,r07_via_walls.rst
 r10,nbldpc_slice,placed,0.356,0.00,-0.591,86505,,567965,46.1,r07_via_walls.rst
 r11,nbldpc_slice,placed,-0.068,-0.63,-0.608,13,,568998,46.1,r07_via_walls.rst
 r12,nbldpc_slice,placed,0.335,0.00,-0.561,1,,568613,46.1,r12_slice_placed.rst
+r13,nbldpc_slice,global route,0.297,0.00,0.102,2012,,604045,49.0,r13_slice_routed.rst
+r14,nbldpc_slice,global route,0.362,0.00,0.090,748,,600194,48.7,r13_slice_routed.rst
+r15,nbldpc_slice,global route,0.299,0.00,0.033,51,,,,r13_slice_routed.rst
+r16,nbldpc_slice,detailed route,0.366,0.00,0.101,8,0,,,r13_slice_routed.rst
+r17,nbldpc_slice,routed and streamed,0.253,0.00,0.062,18,0,595599,48.3,r13_slice_routed.rst

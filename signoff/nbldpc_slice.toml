@@ -24,6 +24,13 @@ lib  = ["build/grade/sg13g2_stdcell_aged_slow_1p08V_125C.lib"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_2P_256x32_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The slice is tested where it stands, in the top's testbench, which
+# also builds the channel store. Its macro is listed for that bench and
+# its power run only, and is not part of the slice's layout.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
 # --------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------
@@ -68,3 +75,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+
+# rst_core_n is asserted asynchronously and released through the
+# two-flop reset synchronizer of the slice.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "core reset, released by the slice's own two-flop reset synchronizer"
+
+# In shift, scan_mode bypasses the synchronizer, so the tester's reset
+# reaches every reset pin directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "in scan mode scan_mode bypasses the synchronizer so that the tester controls the reset, as the specification states"

@@ -1,0 +1,20 @@
+# ==============================================================
+# nbldpc_slice.flow.sdc   slice layout constraints for both modes
+# ==============================================================
+
+source [file join [file dirname [info script]] nbldpc_slice.func.sdc]
+
+# --------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------
+
+# The layout steps leave scan_en free, so that the shift paths from
+# each flop into the next one's scan input get hold repair. Sign-off
+# holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en switches only in shift, where it has 24 ns after its 40%
+# share. Timed here against the core period with no outside delay, its
+# buffer tree is kept within one core period.
+set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0         [get_ports scan_en]

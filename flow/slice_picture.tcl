@@ -1,0 +1,16 @@
+# ==============================================================
+# slice_picture.tcl   picture of the routed slice layout
+# ==============================================================
+
+foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Signal and supply wires are left out, so that the macros, the cell
+# rows and the clock trunks stand out at this size.
+save_image -width 320 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE)
