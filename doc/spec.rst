@@ -17,14 +17,23 @@ aged for a 15-year mission.
 The design has two levels. The check-node slice ``nbldpc_slice`` is hardened once and placed four
 times (``u_slice0`` to ``u_slice3``) along the south side of the top ``nbldpc_top``. The top holds
 the variable-node unit, the crossbar, the channel store and both stream interfaces. The levels are
-listed in the following table. The cell counts are estimates until synthesis replaces them.
+listed in the following table with the plan's cell estimates and the synthesized counts
+(run r12 for the slice, the top's first placement for the top).
 
-==================  =========  ================  ==================================
-Level               Instances  Cells, estimate   SRAM macros
-==================  =========  ================  ==================================
-``nbldpc_slice``    4          17,000 each       3 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``nbldpc_top``      1          15,000 own        4 x RM_IHPSG13_1P_256x48_c2_bm_bist
-==================  =========  ================  ==================================
+==================  =========  ==============  ===========  ==================================
+Level               Instances  Planned cells   Synthesized  SRAM macros
+==================  =========  ==============  ===========  ==================================
+``nbldpc_slice``    4          17,000 each     31,105 each  3 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``nbldpc_top``      1          15,000 own      20,914 own   4 x RM_IHPSG13_1P_256x48_c2_bm_bist
+==================  =========  ==============  ===========  ==================================
+
+The slice is 1.8 times the plan's estimate at the planned 16 lanes. The two transforms take about
+10,700 cells, the combiner 5,000, the conversions back to linear and to log 6,300 and the
+log-magnitude unit 3,200. The lane count cannot come down, because 8 lanes break the 20-cycle
+latency limit (section 8), so the function stands as it is and the slice stays within its
+34,000-cell ceiling. The top is over its estimate mainly because of its 5,742 flops (pipeline
+registers of the variable-node unit, the hard-decision buffer, the syndrome and the slice port
+registers); it stays within its 30,000-cell ceiling.
 
 Metric vectors enter on a valid/ready stream in the core clock domain, one 96-bit vector per beat.
 Decisions leave on a valid/ready stream of 32-bit words in the framer clock domain, with one status
@@ -466,7 +475,7 @@ Scan is full, with six chains per slice and six at the top, none longer than 1,0
 balanced and stitched by location. A chain that changes clock domain does so through a lockup latch.
 Top chains 0 to 5 are the top's own, and chains 6p to 6p+5 are those of ``u_slice(p-1)`` for p = 1
 to 4. In the RTL the slice ties ``scan_out`` to 0, and the chains are inserted by the flow. A slice
-holds about 4,400 flops (about 730 a chain) and the top about 5,000 (about 830 a chain).
+holds 4,470 flops (745 a chain) and the top 5,742 (957 a chain).
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``nbldpc_clock_gate`` wrapper, with the test
 enable on ``scan_en``. They gate the slice pipeline stages, the variable-node unit, the hard-decision
@@ -514,7 +523,8 @@ The slice is sized for 46% standard-cell utilization, measured as placed standar
 area less macro area. With cell area A_cells, macro area A_macro and width W, the core area is
 ``A_macro + A_cells / 0.46 = 1.4 W^2``. The figures in the following table are estimates. The cell
 area assumes 17,000 cells at an average of 24 um^2 (about 4,400 scan flops of 63.5 um^2 and 12,600
-other cells of about 10 um^2), and it is replaced by the placed figure once the slice has been placed.
+other cells of about 10 um^2). The placed slice (run r12) has 568,613 um^2 of cells, and its outline
+follows from that figure, scaled by 1.06 for the buffers that placement and repair add.
 
 =====================================  ==========================  ============
 Quantity                               Derivation                  Value
@@ -526,6 +536,8 @@ Core area, estimate                    A_macro + A_cells / 0.46    1,175,760 um^
 Slice width W, estimate                sqrt(core area / 1.4)       916 um
 Slice height, estimate                 1.4 W                       1,283 um
 Side gaps beside the macros            (W - 702.83) / 2            107 um each
+Placed slice outline (r12)             from the placed cell area   1,051.52 x 1,470.86 um
+Placed utilization (r12)               cells / (core - macros)     46.1%
 =====================================  ==========================  ============
 
 The top outline follows from the row of slices. With channels c and a margin e on the west, east and
@@ -540,6 +552,9 @@ Top width, estimate                    4W + 3c + 2e                3,856 um
 Top height, estimate                   width / 2                   1,928 um
 North band height, estimate            0.6 W + 1.5 c               625 um
 Channel-store row (LEF)                four 596.48 x 118.78 um     2,386 um wide
+Placed top outline                     from the placed slices      4,366.56 x 2,183.58 um
+Channels between slices, placed        blocked, empty              40 um
+North band height, placed                                          668.6 um
 =====================================  ==========================  ============
 
 The north band then holds the top's own 15,000 cells at about 16% utilization, which leaves room for
