@@ -28,13 +28,15 @@ module nbldpc_tb;
     localparam int SET_CONFIG   = 2;
     localparam int SET_TIED     = 3;
     localparam int SET_WORKLOAD = 4;
-    localparam int SETS         = 5;
+    localparam int SET_MARGINAL = 5;
+    localparam int SETS         = 6;
 
     localparam int NOISY_FRAMES    = 6;
     localparam int CLEAN_FRAMES    = 4;
     localparam int CONFIG_FRAMES   = 4;
     localparam int TIED_FRAMES     = 3;
     localparam int WORKLOAD_FRAMES = 4;
+    localparam int MARGINAL_FRAMES = 2;
     localparam int MAX_FRAMES      = 6;
 
     // Sentinels mark lines that $readmemh did not fill, because a short
@@ -222,12 +224,14 @@ module nbldpc_tb;
     logic [95:0] config_beats   [CONFIG_FRAMES*FRAME_LINES];
     logic [95:0] tied_beats     [TIED_FRAMES*FRAME_LINES];
     logic [95:0] workload_beats [WORKLOAD_FRAMES*FRAME_LINES];
+    logic [95:0] marginal_beats [MARGINAL_FRAMES*FRAME_LINES];
 
     logic [31:0] noisy_words    [NOISY_FRAMES*EXPECT_LINES];
     logic [31:0] clean_words    [CLEAN_FRAMES*EXPECT_LINES];
     logic [31:0] config_words   [CONFIG_FRAMES*EXPECT_LINES];
     logic [31:0] tied_words     [TIED_FRAMES*EXPECT_LINES];
     logic [31:0] workload_words [WORKLOAD_FRAMES*EXPECT_LINES];
+    logic [31:0] marginal_words [MARGINAL_FRAMES*EXPECT_LINES];
 
     int effective_limit [SETS][MAX_FRAMES];
 
@@ -238,6 +242,7 @@ module nbldpc_tb;
             SET_CONFIG:   return "config";
             SET_TIED:     return "tied";
             SET_WORKLOAD: return "workload";
+            SET_MARGINAL: return "marginal";
             default:      return "unknown";
         endcase
     endfunction
@@ -249,6 +254,7 @@ module nbldpc_tb;
             SET_CONFIG:   return CONFIG_FRAMES;
             SET_TIED:     return TIED_FRAMES;
             SET_WORKLOAD: return WORKLOAD_FRAMES;
+            SET_MARGINAL: return MARGINAL_FRAMES;
             default:      return 0;
         endcase
     endfunction
@@ -261,6 +267,7 @@ module nbldpc_tb;
             SET_CLEAN:    return clean_beats[index];
             SET_CONFIG:   return config_beats[index];
             SET_TIED:     return tied_beats[index];
+            SET_MARGINAL: return marginal_beats[index];
             default:      return workload_beats[index];
         endcase
     endfunction
@@ -273,6 +280,7 @@ module nbldpc_tb;
             SET_CLEAN:    return clean_words[index];
             SET_CONFIG:   return config_words[index];
             SET_TIED:     return tied_words[index];
+            SET_MARGINAL: return marginal_words[index];
             default:      return workload_words[index];
         endcase
     endfunction
@@ -283,22 +291,26 @@ module nbldpc_tb;
         foreach (config_beats[i])   config_beats[i]   = BEAT_SENTINEL;
         foreach (tied_beats[i])     tied_beats[i]     = BEAT_SENTINEL;
         foreach (workload_beats[i]) workload_beats[i] = BEAT_SENTINEL;
+        foreach (marginal_beats[i]) marginal_beats[i] = BEAT_SENTINEL;
         foreach (noisy_words[i])    noisy_words[i]    = WORD_SENTINEL;
         foreach (clean_words[i])    clean_words[i]    = WORD_SENTINEL;
         foreach (config_words[i])   config_words[i]   = WORD_SENTINEL;
         foreach (tied_words[i])     tied_words[i]     = WORD_SENTINEL;
         foreach (workload_words[i]) workload_words[i] = WORD_SENTINEL;
+        foreach (marginal_words[i]) marginal_words[i] = WORD_SENTINEL;
 
         $readmemh("tests/cases/noisy.frames.hex",    noisy_beats);
         $readmemh("tests/cases/clean.frames.hex",    clean_beats);
         $readmemh("tests/cases/config.frames.hex",   config_beats);
         $readmemh("tests/cases/tied.frames.hex",     tied_beats);
         $readmemh("tests/cases/workload.frames.hex", workload_beats);
+        $readmemh("tests/cases/marginal.frames.hex", marginal_beats);
         $readmemh("tests/cases/noisy.expect.hex",    noisy_words);
         $readmemh("tests/cases/clean.expect.hex",    clean_words);
         $readmemh("tests/cases/config.expect.hex",   config_words);
         $readmemh("tests/cases/tied.expect.hex",     tied_words);
         $readmemh("tests/cases/workload.expect.hex", workload_words);
+        $readmemh("tests/cases/marginal.expect.hex", marginal_words);
 
         // every line present, status words with a zero frame number
         for (int set = 0; set < SETS; set++) begin
@@ -354,6 +366,8 @@ module nbldpc_tb;
     longint stall_edges      = 0;
     longint last_input_cycle = 0;
     int     core_edges_since_release = 0;
+    int     core_edges_in_reset      = 0;
+    int     framer_edges_in_reset    = 0;
 
     frame_t expected_queue [$];
 
@@ -415,15 +429,20 @@ module nbldpc_tb;
 
     always @(posedge clk_core) begin
         // in_ready stays low in reset and until the synchronizer releases
+        // The first edge in reset is not judged. From a random start the
+        // reset synchronizer can already be low, so the port flop sees no
+        // reset edge and takes its reset at this clock edge.
         if (rst_core_n !== 1'b1) begin
             core_edges_since_release = 0;
-            if (in_ready !== 1'b0) begin
+            if (core_edges_in_reset > 0 && in_ready !== 1'b0) begin
                 fail("in_ready not low during a core reset");
             end
+            core_edges_in_reset++;
             input_synced = 1'b0;
             input_symbol = 0;
             frame_number = 0;
         end else begin
+            core_edges_in_reset = 0;
             core_edges_since_release++;
             if (core_edges_since_release <= 2 && in_ready !== 1'b0) begin
                 fail("in_ready high before the core reset synchronizer released");
@@ -660,10 +679,12 @@ module nbldpc_tb;
         if (rst_framer_n !== 1'b1) begin
             framer_edges_since_release = 0;
             hold_pending = 1'b0;
-            if (out_valid !== 1'b0 || out_status !== 1'b0 || out_data !== '0) begin
+            if (framer_edges_in_reset > 0 && (out_valid !== 1'b0 || out_status !== 1'b0 || out_data !== '0)) begin
                 fail("output not low during a framer reset");
             end
+            framer_edges_in_reset++;
         end else begin
+            framer_edges_in_reset = 0;
             framer_edges_since_release++;
             if (framer_edges_since_release <= 2 && out_valid !== 1'b0) begin
                 fail("out_valid high before the framer reset synchronizer released");
@@ -770,11 +791,16 @@ module nbldpc_tb;
     // Runs
     // ==========================================================
 
-    // noisy codewords, one of which does not converge
+    // Noisy codewords, one of which does not converge, then frames near
+    // the threshold whose unsatisfied counts hang on single quantization
+    // steps of the check nodes.
     task automatic run_noisy();
-        watchdog_cycles = 30000;
+        watchdog_cycles = 36000;
         for (int frame = 0; frame < NOISY_FRAMES; frame++) begin
             queue_frame(SET_NOISY, frame);
+        end
+        for (int frame = 0; frame < MARGINAL_FRAMES; frame++) begin
+            queue_frame(SET_MARGINAL, frame);
         end
         wait_output_idle();
     endtask
@@ -1122,7 +1148,7 @@ module nbldpc_tb;
     task automatic run_config();
         logic [95:0] own;
         logic [95:0] extra;
-        watchdog_cycles = 30000;
+        watchdog_cycles = 50000;
 
         // back to back, the second packet wins
         own = case_beat(SET_CONFIG, 0, 0);
@@ -1152,6 +1178,17 @@ module nbldpc_tb;
         queue_config(extra);
         queue_config(own);
         queue_metric_beats(SET_CONFIG, 3, SYMBOLS);
+        wait_output_idle();
+
+        // A frame of 15 iterations is followed by one with another limit
+        // or early-stop bit. The second frame's packet and all but its
+        // last two beats arrive while the first frame decodes.
+        queue_frame(SET_CONFIG, 1);
+        queue_frame(SET_CONFIG, 0);
+        queue_frame(SET_CONFIG, 1);
+        queue_frame(SET_CONFIG, 2);
+        queue_frame(SET_CONFIG, 1);
+        queue_frame(SET_CONFIG, 3);
         wait_output_idle();
 
         // limit 0 as the first packet after reset keeps the reset value 10
