@@ -59,11 +59,19 @@ module nbldpc_crossbar
             end
         end
 
+        // The command and read addresses load only with their valids.
+        // Loaded every cycle, the check address's top bits and the read
+        // address's position bits came from equal registers, and synthesis
+        // drove four slice pins from one flop.
         always_ff @(posedge clk) begin
-            slice_chk_addr[slice] <= check_address;
-            slice_chk_coef[slice] <= edge_coefficient(2'(slice), check_address);
-            slice_rd_addr[slice]  <= edge_address(2'(slice), read_pair, read_index);
-            read_data[slice]      <= slice_rd_data[slice];
+            if (check_valid) begin
+                slice_chk_addr[slice] <= check_address;
+                slice_chk_coef[slice] <= edge_coefficient(2'(slice), check_address);
+            end
+            if (read_valid) begin
+                slice_rd_addr[slice] <= edge_address(2'(slice), read_pair, read_index);
+            end
+            read_data[slice] <= slice_rd_data[slice];
         end
 
         // ------------------------------------------------------
