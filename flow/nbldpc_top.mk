@@ -3,7 +3,7 @@
 # ==============================================================
 
 # The including make file sets PROJECT_ROOT, TOP_NETLIST, GRADE_DIR,
-# SLICE_LEF, SLICE_LIB and SLICE_FAST_LIB.
+# SLICE_LEF, SLICE_LIB, SLICE_FAST_LIB and SLICE_GDS.
 
 export DESIGN_NAME     = nbldpc_top
 export DESIGN_NICKNAME = nbldpc_top
@@ -16,7 +16,7 @@ KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM     = RM_IHPSG13_1P_256x48_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(SRAM).lef $(SLICE_LEF)
-export ADDITIONAL_GDS  = $(KIT_SRAM)/gds/$(SRAM).gds
+export ADDITIONAL_GDS  = $(KIT_SRAM)/gds/$(SRAM).gds $(SLICE_GDS)
 
 # --------------------------------------------------------------
 # Corners
@@ -73,3 +73,37 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/top_free_test_pin
 
 export SCAN_CHAINS    = 6
 export SCAN_CHAIN_MAX = 1000
+
+# --------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------
+
+# Leaves of at most 8 sinks keep the kit's fanout limit. The tree builder
+# reads each slice's clock insertion from its timing view, so the slice
+# clock pins are tapped that much earlier than the top's registers. The
+# slew aim of 0.22 ns at the aged corner keeps the register clock pins
+# within the typical corner's 150 ps.
+export CTS_ARGS               = -sink_clustering_size 8 -max_slew 0.22 -max_skew 0.15 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top_cts_repair.tcl
+export TOP_TIMING_SDC         = $(PROJECT_ROOT)/constraints/nbldpc_top.flow.sdc
+export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/nbldpc_top.shift.sdc
+
+# The channel-store SRAMs' slow views ask about 1 ns of hold at their
+# inputs.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.05
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/tools/top_route_clock_layers.tcl
+export TOP_CLOCK_RULE               = $(GRADE_DIR)/nbldpc_top.clock_ndr.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells break the kit's rule M1.b, so only plain fill is used.
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS          = 1

@@ -5,7 +5,8 @@
 # Included after tools/tools.mk and flow/flow.mk, whose grade files,
 # kit paths and tool macros it uses.
 
-.PHONY: top-standin top-synth top-place top-check top-report top-early top-layout
+.PHONY: top-standin top-synth top-place top-check top-report top-early top-layout \
+        top-cts top-grt top-route top-gds top-picture top-signoff-layout top-clock-slew
 
 TOP_BUILD := $(BUILD)/nbldpc_top
 
@@ -71,7 +72,9 @@ TOP_LAYOUT    := $(TOP_BUILD)/layout
 TOP_RESULTS   := $(TOP_LAYOUT)/results/ihp-sg13g2/nbldpc_top/base
 TOP_PLACED    := $(TOP_BUILD)/placed.def
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
-TOP_HOOKS     := $(filter-out flow/top_check_floorplan.tcl,$(wildcard flow/top_*.tcl)) flow/top_pins.order \
+TOP_LATE      := flow/top_check_floorplan.tcl flow/top_cts_repair.tcl flow/top_report.tcl flow/top_route_global.tcl \
+                 flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl
+TOP_HOOKS     := $(filter-out $(TOP_LATE),$(wildcard flow/top_*.tcl)) flow/top_pins.order \
                  flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -80,7 +83,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(FLOW_LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
            PROJECT_ROOT=$(PROJECT_ROOT) TOP_NETLIST=$(TOP_NETLIST) GRADE_DIR=$(GRADE_DIR) \
            SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-           SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB))
+           SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) SLICE_GDS=$(abspath $(SLICE_FINAL_GDS))
 
 top-place: $(TOP_PLACED)
 
@@ -131,3 +134,98 @@ top-early: $(TOP_NETLIST)
 	signoff run signoff/nbldpc_top.toml --early $(TOP_NETLIST)
 
 top-layout: top-place top-check top-report top-early
+
+# --------------------------------------------------------------
+# Top clock tree, routing and final database
+# --------------------------------------------------------------
+
+TOP_CTS_DB    := $(TOP_RESULTS)/4_cts.odb
+TOP_GRT_DB    := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_DB  := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_DB  := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DEF := $(TOP_BUILD)/final.def
+TOP_FINAL_GDS := $(TOP_BUILD)/final.gds
+TOP_FLOW_SDC  := constraints/nbldpc_top.flow.sdc
+TOP_PICTURE   := doc/images/nbldpc_top.png
+
+# $(call top_report,DATABASE,STAGE)
+top_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
+             SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) REPORT_DIR=$(TOP_BUILD)/reports/$(2) \
+             $(call layout_script,flow/top_report.tcl,$(TOP_BUILD)/report_$(2).log); \
+             cat $(TOP_BUILD)/reports/$(2)/summary.txt
+
+top-cts: $(TOP_CTS_DB)
+
+$(TOP_CTS_DB): $(TOP_PLACED) $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) flow/nbldpc_top.mk flow/top_cts_repair.tcl flow/top_report.tcl
+	$(TOP_FLOW) do-cts
+	$(call top_report,$@,cts)
+
+top-grt: $(TOP_GRT_DB)
+
+$(TOP_GRT_DB): $(TOP_CTS_DB) flow/top_route_global.tcl flow/top_slice_antennas.tcl flow/slice_clock_trunks.tcl \
+               tools/top_route_clock_layers.tcl
+	$(TOP_FLOW) do-5_1_grt
+	$(call top_report,$@,grt)
+
+$(TOP_ROUTE_DB): $(TOP_GRT_DB)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_FINAL_DB): $(TOP_ROUTE_DB)
+	$(TOP_FLOW) do-finish
+
+top-route: $(TOP_FINAL_DEF)
+
+$(TOP_FINAL_DEF): $(TOP_FINAL_DB) flow/top_clock_check.tcl flow/top_report.tcl
+	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(TOP_BUILD)/write_final_def.log)
+	$(call top_report,$<,final)
+	LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/final \
+	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check.log)
+	tail -3 $(TOP_BUILD)/clock_check.log
+	mv $@.part $@
+
+top-gds: $(TOP_FINAL_GDS)
+
+# The stock merge streams the final DEF from its own folder, where the
+# technology file finds its LEFs. The slices' and SRAMs' GDS come in as
+# additional GDS.
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(SLICE_FINAL_GDS)
+	$(TOP_FLOW) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# The picture is generated and committed beside this rule.
+top-picture: $(TOP_FINAL_DEF)
+	mkdir -p $(dir $(TOP_PICTURE))
+	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_top.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	cp $(BUILD)/nbldpc_top.png $(TOP_PICTURE)
+
+# Layout checks of sign-off, for a run between layouts.
+top-signoff-layout: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+	    --out build/signoff/top_layout
+
+# The clock tree's pin slews at each corner and mode, against the
+# SDC's clock-path limit.
+TOP_VIEW_LIBS_aged_slow_1p08V_125C := $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB)
+TOP_VIEW_LIBS_typ_1p20V_25C        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                      $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+                                      $(SLICE_VIEWS)/nbldpc_slice_typ_1p20V_25C.lib
+TOP_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                      $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+                                      $(SLICE_FAST_LIB)
+
+top-clock-slew: $(TOP_FINAL_DEF)
+	for corner in $(SLICE_CORNERS); do \
+	    case $$corner in \
+	        aged_slow_1p08V_125C) libs="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" ;; \
+	        typ_1p20V_25C)        libs="$(TOP_VIEW_LIBS_typ_1p20V_25C)" ;; \
+	        fast_1p32V_m40C)      libs="$(TOP_VIEW_LIBS_fast_1p32V_m40C)" ;; \
+	    esac; \
+	    for mode in func shift; do \
+	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$$libs" \
+	        LAYOUT_DB=$(TOP_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	        LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        $(call layout_script,flow/top_clock_slew.tcl,$(TOP_BUILD)/clock_slew_$${corner}_$$mode.log); \
+	        tail -2 $(TOP_BUILD)/clock_slew_$${corner}_$$mode.log; \
+	    done; \
+	done

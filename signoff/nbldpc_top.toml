@@ -5,6 +5,10 @@
 include = "signoff/nbldpc_top.limits.toml"
 design  = "design.json"
 
+# The top's die is 9.5 mm2 with the four slices drawn in its GDS, so
+# every tool gets three times its usual time-out.
+patience = 3
+
 [files]
 synth = "build/nbldpc_top/synth/synth.v"
 def   = "build/nbldpc_top/final.def"
@@ -33,6 +37,15 @@ lib  = { aged_slow_1p08V_125C = "build/nbldpc_slice/views/nbldpc_slice_aged_slow
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_2P_256x32_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# --------------------------------------------------------------
+# Decks
+# --------------------------------------------------------------
+
+# At 9.5 mm2 the kit's extra rules would take over an hour. They are
+# left out, as a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
 
 # --------------------------------------------------------------
 # Port budgets
@@ -154,3 +167,45 @@ sources.VSS = [
     ["TopMetal2", 4365.56, 2002.68],
     ["TopMetal2", 4365.56, 2122.68],
 ]
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hd_buffer.req", "u_output.ack", "u_output.done"]
+reason = "levels of the output hand-off, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hd_buffer.gen_pair[*].gen_index[*].even_symbol", "u_hd_buffer.gen_pair[*].gen_index[*].odd_symbol", "u_hd_buffer.status"]
+to     = ["u_output.out_data"]
+reason = "decisions and status are held unchanged from req until done, and the output unit reads them only while its synchronized req is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "core reset, released by the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_framer_n"]
+to     = ["u_framer_reset_sync.first_stage", "u_framer_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "framer reset, released by the output unit's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_slice*.rst_core_n"]
+modes  = ["func"]
+reason = "each slice releases the raw core reset through its own two-flop synchronizer, checked at the slice's level"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_framer_n"]
+modes  = ["shift"]
+reason = "in scan mode scan_mode bypasses the reset synchronizers so that the tester controls the resets"
