@@ -36,12 +36,12 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run signoff/nbldpc_slice.toml --only lock,design,bench --out build/signoff/bench_slice
-	$(SIGNOFF) run signoff/nbldpc_top.toml --only lock,design,bench --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_slice
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_top
 
 mutants:
-	$(SIGNOFF) run signoff/nbldpc_slice.toml --only mutants --out build/signoff/mutants_slice
-	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants --out build/signoff/mutants_top
+	$(SIGNOFF) run signoff/nbldpc_slice.toml --only mutants -j $(THREADS) --out build/signoff/mutants_slice
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
 
 coverage:
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only coverage --out build/signoff/coverage_slice
