@@ -35,15 +35,15 @@ check-model:
 lock:
 	$(SIGNOFF) lock
 
-bench:
+bench: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_slice
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_top
 
-mutants:
+mutants: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only mutants -j $(THREADS) --out build/signoff/mutants_slice
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
 
-coverage:
+coverage: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only coverage --out build/signoff/coverage_slice
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only coverage --out build/signoff/coverage_top
 
