@@ -100,8 +100,13 @@ set_output_delay {*}$core_outside -min 0.0         [get_ports {scan_out[*]}]
 # Resets
 # --------------------------------------------------------------
 
-set_input_delay {*}$core_outside   0.0 [get_ports rst_core_n]
-set_input_delay {*}$framer_outside 0.0 [get_ports rst_framer_n]
+# The resets count from the ideal clock edge, as in the slice, and not
+# from a register's clock pin. Their bounds ignore clock latency, and a
+# reference pin would add the tree's insertion (3.5 ns at the aged slow
+# corner) to the start of the path, which flat timing then adds to the
+# slice's own share.
+set_input_delay -clock clk_core   0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_framer 0.0 [get_ports rst_framer_n]
 
 # Both resets are asynchronous. rst_core_n reaches the top's
 # synchronizer and, unregistered, each slice's own. Their paths are

@@ -86,8 +86,13 @@ set_input_delay  {*}$framer_outside -min 0.0           [get_ports out_ready]
 # Resets
 # --------------------------------------------------------------
 
-set_input_delay {*}$core_outside   0.0 [get_ports rst_core_n]
-set_input_delay {*}$framer_outside 0.0 [get_ports rst_framer_n]
+# The resets count from the ideal clock edge, as in the slice, and not
+# from a register's clock pin. Their bounds ignore clock latency, and a
+# reference pin would add the tree's insertion (3.5 ns at the aged slow
+# corner) to the start of the path, which flat timing then adds to the
+# slice's own share.
+set_input_delay -clock clk_core   0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_framer 0.0 [get_ports rst_framer_n]
 
 # With the synchronizers bypassed, each reset pin reaches every reset
 # flop of its domain, and rst_core_n each slice's as well. The paths
