@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 include tools/checks.mk
+include scripts/signoff.mk
 
 .PHONY: all ci model check-model lock bench mutants coverage early signoff handoff clean
 

@@ -1,0 +1,205 @@
+# ==============================================================
+# signoff.mk   own cross-level checks and the full sign-off
+# ==============================================================
+
+# Included after flow/top.mk and tools/checks.mk, whose paths, corner
+# libraries and tool macros it uses.
+
+.PHONY: flat-timing flat-timing-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
+        slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures signoff
+
+OWN_CHECKS    := build/own_checks
+MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+OWN_THREADS   := 2
+SLICE_SIGNOFF := build/signoff/nbldpc_slice
+TOP_SIGNOFF   := build/signoff/nbldpc_top
+
+# $(call own_session,SCRIPT,LOG,ENVIRONMENT)
+# Runs every session to its end and prints its verdict line, so that a
+# loop can judge all of them before it fails.
+own_session = $(3) $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit $(1) > $(2) 2>&1 || status=1; \
+              grep -h -E '^(PASS|FAIL) ' $(2) || { tail -5 $(2); status=1; }
+
+# --------------------------------------------------------------
+# Flat timing of the top with its four slices
+# --------------------------------------------------------------
+
+FLAT_CORNERS := aged_slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FLAT_MODES   := func shift
+FLAT_DIR     := $(OWN_CHECKS)/flat
+
+CHANNEL_SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist
+FLAT_LIBS_aged_slow_1p08V_125C := $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(AGED_EDGE_SRAM)
+FLAT_LIBS_typ_1p20V_25C        := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                  $(CHANNEL_SRAM_LIB)_typ_1p20V_25C.lib $(SLICE_SRAM_LIB)_typ_1p20V_25C.lib
+FLAT_LIBS_fast_1p32V_m40C      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                  $(CHANNEL_SRAM_LIB)_fast_1p32V_m55C.lib $(SLICE_SRAM_LIB)_fast_1p32V_m55C.lib
+
+# Netlists and parasitics are those of the whole sign-off runs, which
+# extract each corner with its own RC.
+FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF      ?= $(TOP_SIGNOFF)/parasitics
+FLAT_SLICE_SPEF    ?= $(SLICE_SIGNOFF)/parasitics
+SLICE_INSTANCES    := u_slice0 u_slice1 u_slice2 u_slice3
+
+# $(call flat_environment,CORNER,MODE,SDC,REPORT_DIR)
+flat_environment = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+                   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)/$(1).spef \
+                   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)/$(1).spef \
+                   SLICE_INSTANCES="$(SLICE_INSTANCES)" REPORT_DIR=$(4)
+
+flat-timing: scripts/flat_timing.tcl
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	    $(call own_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,\
+	        $(call flat_environment,$(corner),$(mode),constraints/nbldpc_top.$(mode).sdc,$(FLAT_DIR)/$(mode)_$(corner))); )) \
+	exit $$status
+
+# The functional SDC with the core period cut to 4.0 ns must fail at the
+# slow corner by more than a nanosecond of setup.
+flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_short_period/short_period.sed
+	rm -rf $(OWN_CHECKS)/flat_fails
+	mkdir -p $(OWN_CHECKS)/flat_fails
+	sed -f tests/cases/flat_timing_short_period/short_period.sed constraints/nbldpc_top.func.sdc \
+	    > $(OWN_CHECKS)/flat_fails/short_period.sdc
+	! cmp -s constraints/nbldpc_top.func.sdc $(OWN_CHECKS)/flat_fails/short_period.sdc
+	if $(call flat_environment,aged_slow_1p08V_125C,func,$(OWN_CHECKS)/flat_fails/short_period.sdc,$(OWN_CHECKS)/flat_fails) \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN_CHECKS)/flat_fails/run.log 2>&1; then \
+	    echo "FAIL flat-timing-fails: the cut period passed"; exit 1; \
+	fi
+	grep -h '^FAIL flat timing' $(OWN_CHECKS)/flat_fails/run.log
+	awk '{ exit !($$2 < -1.0) }' $(OWN_CHECKS)/flat_fails/summary.txt
+	@echo "PASS flat-timing-fails: the cut period was found"
+
+# --------------------------------------------------------------
+# Clock latency and skew across the boundary
+# --------------------------------------------------------------
+
+# The bound is the port-register rule of sign-off with macros: 3% of
+# the period or 500 ps from the mean, whichever is larger.
+SKEW_SHARE := 0.03
+SKEW_LEAST := 0.5
+
+clock-skew: scripts/clock_skew.py
+	python3 scripts/clock_skew.py --share $(SKEW_SHARE) --least $(SKEW_LEAST) \
+	    $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner)/latency.tsv)) \
+	    | tee $(OWN_CHECKS)/clock_skew.rpt
+
+clock-skew-fails: scripts/clock_skew.py tests/cases/clock_skew_late_register/latency.tsv
+	mkdir -p $(OWN_CHECKS)
+	if python3 scripts/clock_skew.py --share $(SKEW_SHARE) --least $(SKEW_LEAST) \
+	    tests/cases/clock_skew_late_register/latency.tsv > $(OWN_CHECKS)/clock_skew_fails.log; then \
+	    echo "FAIL clock-skew-fails: the late register passed"; exit 1; \
+	fi
+	grep -h '^FAIL clock skew: .*1 boundary registers beyond .* at u_crossbar.stage_late/CLK' $(OWN_CHECKS)/clock_skew_fails.log
+	@echo "PASS clock-skew-fails: the late register was found"
+
+# --------------------------------------------------------------
+# IR drop over both levels
+# --------------------------------------------------------------
+
+IR_BUDGET_PCT := 2.5
+
+# $(call ir_sum,SLICE_REPORT,TOP_REPORT)
+ir_sum = python3 scripts/ir_sum.py --budget $(IR_BUDGET_PCT) \
+             --slice-report $(1) --slice-limits signoff/nbldpc_slice.limits.toml \
+             --top-report $(2) --top-limits signoff/nbldpc_top.limits.toml
+
+ir-sum: scripts/ir_sum.py
+	$(call ir_sum,$(SLICE_SIGNOFF)/report.json,$(TOP_SIGNOFF)/report.json)
+
+ir-sum-fails: scripts/ir_sum.py
+	mkdir -p $(OWN_CHECKS)
+	if $(call ir_sum,tests/cases/ir_sum_over_budget/slice.report.json,tests/cases/ir_sum_over_budget/top.report.json) \
+	    > $(OWN_CHECKS)/ir_sum_fails.log; then \
+	    echo "FAIL ir-sum-fails: the drop over budget passed"; exit 1; \
+	fi
+	grep -h '^FAIL ir sum: VDD drops 1.200% in the top.*VDD drops 2.600% over both levels' $(OWN_CHECKS)/ir_sum_fails.log
+	@echo "PASS ir-sum-fails: the drop over budget was found"
+
+# --------------------------------------------------------------
+# Clock layers of the routed databases
+# --------------------------------------------------------------
+
+# $(call clock_layers,LEVEL,DATABASE,LAYERS,PORTS)
+clock_layers = mkdir -p $(OWN_CHECKS)/clock_layers_$(1); \
+               status=0; \
+               $(call own_session,scripts/clock_layers.tcl,$(OWN_CHECKS)/clock_layers_$(1)/run.log,\
+                   CLOCK_LEVEL=$(1) LAYOUT_DB=$(2) CLOCK_LAYERS="$(3)" CLOCK_PORTS="$(4)" \
+                   REPORT_DIR=$(OWN_CHECKS)/clock_layers_$(1)); \
+               exit $$status
+
+slice-clock-layers: scripts/clock_layers.tcl
+	$(call clock_layers,slice,$(SLICE_FINAL_DB),Metal3 Metal4,clk_core)
+
+top-clock-layers: scripts/clock_layers.tcl
+	$(call clock_layers,top,$(TOP_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
+
+# A copy of the routed slice with one trunk net on a 20 um Metal2 wire.
+clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_trunk/metal2_trunk.tcl
+	rm -rf $(OWN_CHECKS)/clock_layers_fails
+	mkdir -p $(OWN_CHECKS)/clock_layers_fails
+	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/clock_layers_fails/metal2_trunk.odb \
+	    $(call layout_script,tests/cases/clock_layers_metal2_trunk/metal2_trunk.tcl,$(OWN_CHECKS)/clock_layers_fails/build.log)
+	if CLOCK_LEVEL=slice LAYOUT_DB=$(OWN_CHECKS)/clock_layers_fails/metal2_trunk.odb CLOCK_LAYERS="Metal3 Metal4" \
+	    CLOCK_PORTS=clk_core REPORT_DIR=$(OWN_CHECKS)/clock_layers_fails \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/clock_layers.tcl \
+	    > $(OWN_CHECKS)/clock_layers_fails/run.log 2>&1; then \
+	    echo "FAIL clock-layers-fails: the Metal2 trunk passed"; exit 1; \
+	fi
+	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/build.log); \
+	grep -h "^$$net off Metal2 20\.2" $(OWN_CHECKS)/clock_layers_fails/clock_layers.faults
+	@echo "PASS clock-layers-fails: the Metal2 trunk was found"
+
+# --------------------------------------------------------------
+# Scan shift of the final netlists
+# --------------------------------------------------------------
+
+# The scan check of the top runs on copies of the final netlists in
+# place of the placed ones. The placements are held as they are, so
+# that a hook edited since cannot start a new placement here.
+FINAL_NETLISTS := $(OWN_CHECKS)/final_netlists
+
+final-scan-sim:
+	mkdir -p $(FINAL_NETLISTS)
+	cp $(TOP_SIGNOFF)/layout/final.v $(FINAL_NETLISTS)/nbldpc_top.v
+	cp $(SLICE_SIGNOFF)/layout/final.v $(FINAL_NETLISTS)/nbldpc_slice.v
+	$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) -o $(TOP_PLACED) -o $(SLICE_PLACED) top-scan-sim \
+	    TOP_PLACED_NETLIST=$(FINAL_NETLISTS)/nbldpc_top.v SLICE_PLACED_NETLIST=$(FINAL_NETLISTS)/nbldpc_slice.v
+
+# --------------------------------------------------------------
+# Figures against the README
+# --------------------------------------------------------------
+
+readme-figures: scripts/readme_figures.py
+	python3 scripts/readme_figures.py README.md $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# --------------------------------------------------------------
+# Full sign-off
+# --------------------------------------------------------------
+
+SIGNOFF_DIR := $(OWN_CHECKS)/signoff
+VERDICTS    := $(SIGNOFF_DIR)/verdicts.txt
+
+# $(call verdict,NAME,COMMAND)
+# Every step runs whatever came before it, and its verdict is kept.
+verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+          echo "$$result $(1)" | tee -a $(VERDICTS); \
+          grep -h -E '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_DIR)/$(1).log | sed 's/^/    /' || tail -5 $(SIGNOFF_DIR)/$(1).log
+
+SIGNOFF_BUILD  := slice-views slice-gds top-gds
+SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
+                  slice-check top-check final-scan-sim xcheck readme-figures
+
+signoff:
+	rm -rf $(SIGNOFF_DIR)
+	mkdir -p $(SIGNOFF_DIR)
+	$(foreach target,$(SIGNOFF_BUILD),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
+	$(call verdict,signoff-slice,$(SIGNOFF) run signoff/nbldpc_slice.toml)
+	$(call verdict,signoff-top,$(SIGNOFF) run signoff/nbldpc_top.toml)
+	$(foreach target,$(SIGNOFF_CHECKS),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
+	@echo "$$(grep -c '^PASS' $(VERDICTS)) passed, $$(grep -c '^FAIL' $(VERDICTS)) failed, listed in $(VERDICTS)"
+	! grep -q '^FAIL' $(VERDICTS)
