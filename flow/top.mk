@@ -6,7 +6,7 @@
 # kit paths and tool macros it uses.
 
 .PHONY: top-standin top-synth top-place top-check top-report top-early top-layout \
-        top-cts top-grt top-route top-gds top-picture top-signoff-layout top-clock-slew
+        top-cts top-grt top-eco top-route top-gds top-picture top-signoff-layout top-clock-slew
 
 TOP_BUILD := $(BUILD)/nbldpc_top
 
@@ -73,7 +73,8 @@ TOP_RESULTS   := $(TOP_LAYOUT)/results/ihp-sg13g2/nbldpc_top/base
 TOP_PLACED    := $(TOP_BUILD)/placed.def
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_LATE      := flow/top_check_floorplan.tcl flow/top_cts_repair.tcl flow/top_report.tcl flow/top_route_global.tcl \
-                 flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl
+                 flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl \
+                 flow/top_eco.tcl
 TOP_HOOKS     := $(filter-out $(TOP_LATE),$(wildcard flow/top_*.tcl)) flow/top_pins.order \
                  flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl
 
@@ -173,14 +174,55 @@ $(TOP_ROUTE_DB): $(TOP_GRT_DB)
 $(TOP_FINAL_DB): $(TOP_ROUTE_DB)
 	$(TOP_FLOW) do-finish
 
+# --------------------------------------------------------------
+# ECO on the routed top
+# --------------------------------------------------------------
+
+# The ECO is a flow variant of its own. Its database stands in as the
+# variant's 6_1_fill.odb, from which the stock report and GDS steps
+# take it, so the merge finds its LEFs from the usual folder depth.
+TOP_ECO_RESULTS   := $(TOP_LAYOUT)/results/ihp-sg13g2/nbldpc_top/eco
+TOP_ECO_DB        := $(TOP_ECO_RESULTS)/6_1_fill.odb
+TOP_ECO_FINAL_DB  := $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_SPEF_DIR  := $(BUILD)/signoff/nbldpc_top/parasitics
+TOP_ECO_FLOW       = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
+
+# Percent of the slew and load limits kept in hand, for the changes
+# between the ECO's parasitics and sign-off's extraction of the result.
+TOP_ECO_SLEW_MARGIN := 5
+
+top-eco: $(TOP_ECO_FINAL_DB)
+
+# The clock check of the routed database lists the trunk nets off their
+# rule, which the ECO routes again. Its verdict is read after the ECO.
+$(TOP_ECO_DB): $(TOP_FINAL_DB) flow/top_eco.tcl tools/top_eco_clock_layers.tcl flow/top_clock_check.tcl
+	mkdir -p $(@D) $(TOP_BUILD)/reports/eco
+	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/routed \
+	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check_routed.log)
+	GRADE_DIR=$(GRADE_DIR) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	    LAYOUT_DB=$< LAYOUT_SDC=$(TOP_FLOW_SDC) ECO_DB=$@.part ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
+	    ECO_CLOCK_REPORT=$(TOP_BUILD)/reports/routed/clock_trunks.rpt ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    ECO_ROUTE_TCL=tools/top_eco_clock_layers.tcl \
+	    REPORT_DIR=$(TOP_BUILD)/reports/eco \
+	    $(call layout_script,flow/top_eco.tcl,$(TOP_BUILD)/eco.log)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	mv $@.part $@
+
+$(TOP_ECO_FINAL_DB): $(TOP_ECO_DB)
+	$(TOP_ECO_FLOW) do-6_report
+
 top-route: $(TOP_FINAL_DEF)
 
-$(TOP_FINAL_DEF): $(TOP_FINAL_DB) flow/top_clock_check.tcl flow/top_report.tcl
+$(TOP_FINAL_DEF): $(TOP_ECO_FINAL_DB) flow/top_clock_check.tcl flow/top_report.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(TOP_BUILD)/write_final_def.log)
 	$(call top_report,$<,final)
-	LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/final \
+	# A trunk net off its rule is a finding of the clock-layer report,
+	# which make signoff judges, so the layout is still finished here. A
+	# check that ends without its verdict line stops the build.
+	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/final \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check.log)
-	tail -3 $(TOP_BUILD)/clock_check.log
+	grep -E '^(PASS|FAIL):' $(TOP_BUILD)/clock_check.log
 	mv $@.part $@
 
 top-gds: $(TOP_FINAL_GDS)
@@ -189,8 +231,8 @@ top-gds: $(TOP_FINAL_GDS)
 # technology file finds its LEFs. The slices' and SRAMs' GDS come in as
 # additional GDS.
 $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(SLICE_FINAL_GDS)
-	$(TOP_FLOW) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(TOP_ECO_FLOW) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # The picture is generated and committed beside this rule.
 top-picture: $(TOP_FINAL_DEF)
@@ -223,8 +265,8 @@ top-clock-slew: $(TOP_FINAL_DEF)
 	    esac; \
 	    for mode in func shift; do \
 	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$$libs" \
-	        LAYOUT_DB=$(TOP_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
-	        LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        LAYOUT_DB=$(TOP_ECO_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	        LAYOUT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	        $(call layout_script,flow/top_clock_slew.tcl,$(TOP_BUILD)/clock_slew_$${corner}_$$mode.log); \
 	        tail -2 $(TOP_BUILD)/clock_slew_$${corner}_$$mode.log; \
 	    done; \

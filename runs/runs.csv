@@ -18,3 +18,4 @@ r16,nbldpc_slice,detailed route,0.366,0.00,0.101,8,0,,,r13_slice_routed.rst
 r17,nbldpc_slice,routed and streamed,0.253,0.00,0.062,18,0,595599,48.3,r13_slice_routed.rst
 t01,nbldpc_top,routed and streamed,0.123,0.00,-1.752,725,0,614820,21.9,top_routed.rst
 t02,nbldpc_top,routed and streamed,0.397,0.00,0.035,781,0,618533,22.0,top_routed.rst
+t03,nbldpc_top,ECO routed and streamed,0.495,0.00,0.011,,0,602435,21.6,top_eco.rst
