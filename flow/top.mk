@@ -6,7 +6,8 @@
 # kit paths and tool macros it uses.
 
 .PHONY: top-standin top-synth top-place top-check top-report top-early top-layout \
-        top-cts top-grt top-eco top-route top-gds top-picture top-signoff-layout top-clock-slew
+        top-cts top-grt top-eco top-route top-gds top-picture top-signoff-layout top-clock-slew \
+        top-views
 
 TOP_BUILD := $(BUILD)/nbldpc_top
 
@@ -271,3 +272,45 @@ top-clock-slew: $(TOP_FINAL_DEF)
 	        tail -2 $(TOP_BUILD)/clock_slew_$${corner}_$$mode.log; \
 	    done; \
 	done
+
+# --------------------------------------------------------------
+# Top hand-off views
+# --------------------------------------------------------------
+
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_VIEW_LEF   := $(TOP_VIEWS)/nbldpc_top.lef
+TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(TOP_VIEWS)/nbldpc_top.v $(TOP_VIEWS)/nbldpc_top.spef \
+                  $(TOP_VIEWS)/nbldpc_top.func.sdc $(TOP_VIEWS)/nbldpc_top.shift.sdc \
+                  $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/nbldpc_top_$(corner).lib)
+
+top-views: $(TOP_VIEW_LEF)
+
+# The views come from the database after the ECO, with the parasitics
+# that the flow extracted from it. As at the slice, the constraints lose
+# their set_driving_cell lines, which would put the slow library's port
+# driver into every arc.
+$(TOP_VIEW_LEF): $(TOP_FINAL_DEF) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) flow/views_top.tcl
+	rm -f $(TOP_VIEW_FILES) $@.part
+	mkdir -p $(TOP_VIEWS)
+	for mode in func shift; do \
+	    grep -v '^set_driving_cell' constraints/nbldpc_top.$$mode.sdc > $(TOP_VIEWS)/nbldpc_top.$$mode.sdc; \
+	done
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/nbldpc_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/nbldpc_top.spef
+	for corner in $(SLICE_CORNERS); do \
+	    case $$corner in \
+	        aged_slow_1p08V_125C) libs="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)"; lef=$@.part ;; \
+	        typ_1p20V_25C)        libs="$(TOP_VIEW_LIBS_typ_1p20V_25C)"; lef= ;; \
+	        fast_1p32V_m40C)      libs="$(TOP_VIEW_LIBS_fast_1p32V_m40C)"; lef= ;; \
+	    esac; \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(TOP_ECO_FINAL_DB) \
+	    VIEW_SDC=$(TOP_VIEWS)/nbldpc_top.func.sdc VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef VIEW_DIR=$(TOP_VIEWS) \
+	    VIEW_LEF=$$lef \
+	    $(call layout_script,flow/views_top.tcl,$(TOP_VIEWS)/views_$$corner.log); \
+	done
+	missing=; \
+	for view in $(filter-out $@,$(TOP_VIEW_FILES)) $@.part; do \
+	    test -s $$view || missing="$$missing $$view"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "Views missing:$$missing"; exit 1; fi
+	mv $@.part $@

@@ -1,0 +1,34 @@
+# ==============================================================
+# views_top.tcl   block timing view of one corner, abstract
+# ==============================================================
+
+# Each corner's view is written in a session with that corner alone,
+# since with several loaded every view takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
+read_db $::env(LAYOUT_DB)
+set design [[ord::get_db_block] getName]
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# --------------------------------------------------------------
+# Views
+# --------------------------------------------------------------
+
+# The model carries the tree's own latency, and none from outside.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+
+if {$::env(VIEW_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
