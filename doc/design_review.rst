@@ -25,8 +25,8 @@ shares and the scan capacity.
 Findings
 ========
 
-The following table lists every finding with the test or run that covers it. A run marked planned
-has not yet been made.
+The following table lists every finding with the test or run that covers it. The runs named s02
+and s04 are the whole sign-off runs recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,8 @@ has not yet been made.
      - Only the chk\_, rd\_ and wr\_ ports are registered. Clock, reset and scan pass straight, the
        raw reset reaches each slice's own synchronizer, and the top waits 8 cycles after its release
        before it commands the slices.
-     - scan shift simulation through all 30 chains, test=both_resets
+     - scan shift simulation through all 30 chains of the final netlists (make final-scan-sim),
+       test=both_resets
    * - R7
      - At LANES = 8 the fourth edge reaches the combiner three cycles later, each transform spans both
        halves and the minimum waits for the second half, about 26 cycles against the limit of 20. The
@@ -96,7 +97,7 @@ has not yet been made.
      - medium
      - The top's clock tree balances its boundary registers to the slices' internal register latency
        from the slices' timing views.
-     - flat timing of the top with the routed slices, slow and fast (planned)
+     - flat timing of the top with the routed slices at every corner (make flat-timing)
    * - R9
      - The SRAM slow views need about 1.0 ns of hold on data and 0.85 ns on address, so a launch flop at
        the pins misses hold by about 0.6 ns at the slow corner, on 156 pins per slice and 236 at the
@@ -104,7 +105,7 @@ has not yet been made.
      - medium
      - Hold is repaired at the slow and the fast corner, or the macro clocks are delayed within the
        read path's margin. The SRAM channels are sized for the delay cells.
-     - sign-off hold at the slow corner (planned)
+     - sign-off hold at the slow and fast corners of both levels, runs s02 and s04
    * - R10
      - A framer reset in mid-frame clears the acknowledge. If the core frees the buffer when the
        acknowledge falls, the next frame overwrites frame N, which must be sent again.

@@ -19,3 +19,6 @@ r17,nbldpc_slice,routed and streamed,0.253,0.00,0.062,18,0,595599,48.3,r13_slice
 t01,nbldpc_top,routed and streamed,0.123,0.00,-1.752,725,0,614820,21.9,top_routed.rst
 t02,nbldpc_top,routed and streamed,0.397,0.00,0.035,781,0,618533,22.0,top_routed.rst
 t03,nbldpc_top,ECO routed and streamed,0.495,0.00,0.011,,0,602435,21.6,top_eco.rst
+s02,nbldpc_slice,sign-off PASS,0.253,0.00,0.062,,0,595599,48.3,s01_slice_signoff.rst
+s03,nbldpc_top,sign-off FAIL (slew),,,,,0,,,s03_top_signoff.rst
+s04,nbldpc_top,sign-off PASS,0.495,0.00,0.011,,0,607666,22.0,s03_top_signoff.rst
