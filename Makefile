@@ -49,6 +49,14 @@ coverage: grade
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only coverage --out build/signoff/coverage_top
 
 # --------------------------------------------------------------
+# Early constraint checks and hand-off views
+# --------------------------------------------------------------
+
+early: slice-early top-early
+
+handoff: slice-views slice-gds top-gds top-views
+
+# --------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------
 
