@@ -680,3 +680,30 @@ Sign-off
 The sign-off levels are ``nbldpc_slice`` and ``nbldpc_top``, the modes ``func`` and ``shift``, and
 the clocks ``clk_core`` and ``clk_framer``. Their limits are held in
 ``signoff/nbldpc_slice.limits.toml`` and ``signoff/nbldpc_top.limits.toml``.
+
+===================
+Known limitations
+===================
+
+The following limitations are known from the model, the bench and the layout runs.
+
+=================================  ========================================================================
+Limitation                         Effect
+=================================  ========================================================================
+Log-magnitude resolution           The transform domain keeps 1/16 of a log2 step, so a check whose other
+                                   three inputs are certain gives a metric of about 27 where the exact
+                                   check node gives about 57. Decoding still converges in 2 to 5 iterations
+                                   at 9.5 dB in the model.
+Transformed zero flags             Entry 0 of every normalized message is at least 2^15 in the transform
+                                   domain, so a missed zero flag moves an output by at most 2 in 65,536. A
+                                   stuck zero-flag bit is therefore not seen by the bench.
+Duplicate frame after a            A framer reset between the last word of a frame and the core seeing done
+framer reset                       sends that frame a second time, with the same frame number (Interface
+                                   specification, section 7).
+Hold at scan_in on the top's       Written without a driving cell, the top's timing views show -0.074 ns of
+timing views                       hold at ``scan_in[1]`` (slow corner). With the specified sg13g2_buf_4
+                                   driver the path has +0.074 ns.
+Clock pin access                   The router tapers clock trunks to minimum width and jogs on lower metal
+                                   where they reach cell pins (up to about 10 um a net), beyond the via
+                                   stacks that the clock-layer rule allows.
+=================================  ========================================================================
