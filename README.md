@@ -46,7 +46,9 @@ pass on those layouts. The design is **not signed off** as a whole, because one 
 report of clock nets above the leaf level (exit criterion 2) finds, at both levels, short minimum-width
 tapers and Metal2 or Metal3 jogs where the router reaches clock pins, beyond the via stacks that the
 criterion allows. The flow's own trunk check, which tolerates tapers of up to 6 um and landings under
-2 um, passes at both levels.
+2 um, passes at both levels. `make signoff` from a clean checkout of commit 2e40157 (run s05) rebuilt
+both levels, gave SIGNOFF PASS at both with figures within 2% of the recorded ones, and failed only
+on those two clock-layer reports.
 
 Every open item stands in signoff/pending with its figure and cause. The slice is larger than the
 plan's estimate (31,102 cells against 17,000) at the planned 16 lanes; the specification gives the
