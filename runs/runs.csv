@@ -23,3 +23,4 @@ s02,nbldpc_slice,sign-off PASS,0.253,0.00,0.062,,0,595599,48.3,s01_slice_signoff
 s03,nbldpc_top,sign-off FAIL (slew),,,,,0,,,s03_top_signoff.rst
 s04,nbldpc_top,sign-off PASS,0.495,0.00,0.011,,0,607666,22.0,s03_top_signoff.rst
 s05,both,make signoff from clean: both PASS; clock-layer reports FAIL,0.253,0.00,0.011,,0,,,s05_make_signoff.rst
+c01,nbldpc_slice,clock pin-access trials (scratch),,,,,0,,,c01_clock_access.rst
