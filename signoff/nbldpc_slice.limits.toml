@@ -66,3 +66,7 @@ max    = 1.41
 [[goal]]
 figure = "macro_area_um2"
 min    = 288000                    # three 702.83 x 136.97 um edge-store macros
+
+[[goal]]
+figure = "die_area_um2"
+max    = 1546700                   # 1,051.52 x 1,470.86 um outline at 46% placed utilization

@@ -100,3 +100,7 @@ max    = 2.02
 figure = "coded_mbps"
 value  = "1024 * 1000 / (7.35 * bench_frame_cycles)"
 min    = 30.0
+
+[[goal]]
+figure = "die_area_um2"
+max    = 9534800                   # 4,366.56 x 2,183.58 um outline over the row of four slices
