@@ -152,7 +152,7 @@ $(SLICE_GRT_DB): $(SLICE_CTS_DB) flow/route_global.tcl flow/slice_clock_trunks.t
 	$(SLICE_FLOW) do-5_1_grt
 	$(call slice_report,$@,grt)
 
-$(SLICE_ROUTE_DB): $(SLICE_GRT_DB)
+$(SLICE_ROUTE_DB): $(SLICE_GRT_DB) flow/clock_landing.tcl tools/clock_landing_check.tcl
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_FINAL_DB): $(SLICE_ROUTE_DB)
