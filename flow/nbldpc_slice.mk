@@ -94,6 +94,16 @@ export SLICE_CLOCK_RULE              = $(GRADE_DIR)/nbldpc_slice.clock_ndr.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
+# The router tapers each trunk beside its pins and jogs below the rule's
+# layers into buffer inputs. Those pieces are drawn again at the rule's
+# width, over via stacks on the pins, right after detailed routing.
+export POST_DETAIL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/clock_landing.tcl
+export CLOCK_LANDING_CHECK_TCL       = $(PROJECT_ROOT)/tools/clock_landing_check.tcl
+export CLOCK_LANDING_PORTS           = clk_core
+export CLOCK_LANDING_LAYERS          = Metal3 Metal4
+export CLOCK_LANDING_ROUNDS          = 10
+export CLOCK_LANDING_DIR             = $(WORK_HOME)/clock_landing
+
 # Decap cells break the kit's rule M1.b, so only plain fill is used.
 export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -1,0 +1,456 @@
+# ==============================================================
+# clock_landing.tcl   clock trunks landed on their pins at full width
+# ==============================================================
+
+# The router narrows a trunk with a non-default rule to minimum width
+# within about 1 um of each pin, and reaches buffer inputs by short
+# jogs on the layers below the rule's. This step redraws those pieces:
+# tapers and patches on the rule's layers get the rule's width, and
+# each jog becomes a via stack over the pin's own via with the wire
+# carried at full width on the first layer above it. Nets that the new
+# metal then touches are routed again around it, and a trunk that still
+# collides with another trunk keeps the router's own wire.
+
+# --------------------------------------------------------------
+# Wire items
+# --------------------------------------------------------------
+
+# A wire is handled as a list of items: {seg LAYER RULE X1 Y1 X2 Y2},
+# {via LAYER RULE VIA X Y} and {rect LAYER RULE X Y DX1 DY1 DX2 DY2}.
+
+proc decode {net} {
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""; set rule NULL; set last ""
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      12 { break }
+      0 { set layer [$decoder getLayer]; set rule NULL; set last "" }
+      11 { set rule [$decoder getRule] }
+      4 {
+        set pt [$decoder getPoint]
+        if {$last ne ""} { lappend items [list seg $layer $rule {*}$last {*}$pt] }
+        set last $pt
+      }
+      7 {
+        set via [$decoder getTechVia]
+        lappend items [list via $layer $rule $via {*}$last]
+        set layer [$via getTopLayer]
+        set rule NULL
+      }
+      8 { lappend items [list rect $layer $rule {*}$last {*}[$decoder getRect]] }
+      default { error "unexpected wire op $op on [$net getName]" }
+    }
+  }
+  return $items
+}
+
+proc encode {net items} {
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item $items {
+    lassign $item kind layer rule
+    if {$rule eq "NULL"} { $encoder newPath $layer ROUTED } else { $encoder newPath $layer ROUTED $rule }
+    switch $kind {
+      seg { lassign $item - - - x1 y1 x2 y2; $encoder addPoint $x1 $y1; $encoder addPoint $x2 $y2 }
+      via { lassign $item - - - via x y; $encoder addPoint $x $y; $encoder addTechVia $via }
+      rect { lassign $item - - - x y a b c d; $encoder addPoint $x $y; $encoder addRect $a $b $c $d }
+    }
+  }
+  $encoder end
+}
+
+proc snap {value} { return [expr {int(floor($value / 5.0)) * 5}] }
+
+# box of a via's metal on one layer, relative to its origin
+proc via_box {via layer} {
+  set box {}
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] ne $layer} continue
+    set b [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$box eq {}} { set box $b } else {
+      set box [list [expr {min([lindex $box 0], [lindex $b 0])}] [expr {min([lindex $box 1], [lindex $b 1])}] \
+                    [expr {max([lindex $box 2], [lindex $b 2])}] [expr {max([lindex $box 3], [lindex $b 3])}]]
+    }
+  }
+  return $box
+}
+
+# collinear pieces of one layer and rule become one segment
+proc merge_segments {items} {
+  set groups [dict create]
+  set rest {}
+  foreach item $items {
+    if {[lindex $item 0] ne "seg"} { lappend rest $item; continue }
+    lassign $item - layer rule x1 y1 x2 y2
+    if {$x1 == $x2 && $y1 == $y2} continue
+    if {$y1 == $y2} {
+      dict lappend groups [list $layer $rule h $y1] [list [expr {min($x1,$x2)}] [expr {max($x1,$x2)}]]
+    } elseif {$x1 == $x2} {
+      dict lappend groups [list $layer $rule v $x1] [list [expr {min($y1,$y2)}] [expr {max($y1,$y2)}]]
+    } else {
+      lappend rest $item
+    }
+  }
+  set out {}
+  dict for {key spans} $groups {
+    lassign $key layer rule direction at
+    set spans [lsort -integer -index 0 $spans]
+    set merged {}
+    foreach span $spans {
+      if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    foreach span $merged {
+      lassign $span low high
+      if {$direction eq "h"} {
+        lappend out [list seg $layer $rule $low $at $high $at]
+      } else {
+        lappend out [list seg $layer $rule $at $low $at $high]
+      }
+    }
+  }
+  return [concat $out $rest]
+}
+
+# a wire end left at a via that moved is cut back to the nearest joint
+proc trim_ends {items ends} {
+  set joints {}
+  foreach item $items {
+    lassign $item kind layer
+    if {$kind eq "via"} {
+      lappend joints [list [[lindex $item 3] getBottomLayer] [lindex $item 4] [lindex $item 5]]
+      lappend joints [list [[lindex $item 3] getTopLayer] [lindex $item 4] [lindex $item 5]]
+    }
+  }
+  set out {}
+  set count [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $items $i]
+    if {[lindex $item 0] ne "seg"} { lappend out $item; continue }
+    lassign $item - layer rule x1 y1 x2 y2
+    foreach end {1 2} {
+      set ex [set x$end]; set ey [set y$end]
+      if {"$ex $ey" ni $ends} continue
+      if {[list $layer $ex $ey] in $joints} continue
+      # points on this segment where something else of the layer joins
+      set stops {}
+      foreach joint $joints {
+        lassign $joint l jx jy
+        if {$l eq $layer} { lappend stops [list $jx $jy] }
+      }
+      set joined 0
+      for {set j 0} {$j < $count} {incr j} {
+        if {$j == $i} continue
+        set other [lindex $items $j]
+        if {[lindex $other 0] ni {seg rect} || [lindex $other 1] ne $layer} continue
+        if {[lindex $other 0] eq "rect"} {
+          lassign $other - - - ox oy a b c d
+          if {$ex >= $ox + $a && $ex <= $ox + $c && $ey >= $oy + $b && $ey <= $oy + $d} { set joined 1 }
+          continue
+        }
+        lassign $other - - - ox1 oy1 ox2 oy2
+        if {$ex >= min($ox1,$ox2) && $ex <= max($ox1,$ox2) && $ey >= min($oy1,$oy2) && $ey <= max($oy1,$oy2)} { set joined 1 }
+        lappend stops [list $ox1 $oy1] [list $ox2 $oy2]
+        if {$ox1 == $ox2 && $y1 == $y2} { lappend stops [list $ox1 $y1] }
+        if {$oy1 == $oy2 && $x1 == $x2} { lappend stops [list $x1 $oy1] }
+      }
+      if {$joined} continue
+      set best ""
+      set best_distance ""
+      set fx [expr {$end == 1 ? $x2 : $x1}]; set fy [expr {$end == 1 ? $y2 : $y1}]
+      foreach stop $stops {
+        lassign $stop sx sy
+        if {$sx < min($ex,$fx) || $sx > max($ex,$fx) || $sy < min($ey,$fy) || $sy > max($ey,$fy)} continue
+        if {!($x1 == $x2 && $sx == $x1) && !($y1 == $y2 && $sy == $y1)} continue
+        set distance [expr {abs($sx - $ex) + abs($sy - $ey)}]
+        if {$distance == 0} { set best ""; break }
+        if {$best eq "" || $distance < $best_distance} { set best $stop; set best_distance $distance }
+      }
+      if {$best ne ""} {
+        lassign $best x$end y$end
+      }
+    }
+    lappend out [list seg $layer $rule $x1 $y1 $x2 $y2]
+  }
+  return $out
+}
+
+proc land_net {net allowed} {
+  set ndr [$net getNonDefaultRule]
+  set items [decode $net]
+  set tech [[ord::get_db] getTech]
+  set first_allowed [[$tech findLayer [lindex $allowed 0]] getRoutingLevel]
+  set stats [dict create widened 0 patches 0 jogs 0 unresolved 0]
+  set moved {}
+  for {set level 1} {$level < $first_allowed} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    if {$level == 1} continue
+    set lower [$tech findRoutingLayer [expr {$level - 1}]]
+    set upper [$tech findRoutingLayer [expr {$level + 1}]]
+    # components of segments on this layer
+    set parent [dict create]
+    proc find {p key} { upvar $p parent; while {[dict get $parent $key] ne $key} { set key [dict get $parent $key] }; return $key }
+    foreach item $items {
+      if {[lindex $item 0] ne "seg" || [lindex $item 1] ne $layer} continue
+      lassign $item - - - x1 y1 x2 y2
+      foreach key [list "$x1 $y1" "$x2 $y2"] { if {![dict exists $parent $key]} { dict set parent $key $key } }
+      set r1 [find parent "$x1 $y1"]; set r2 [find parent "$x2 $y2"]
+      if {$r1 ne $r2} { dict set parent $r1 $r2 }
+    }
+    set comps [dict create]
+    dict for {key -} $parent { dict lappend comps [find parent $key] $key }
+    dict for {root nodes} $comps {
+      set downs {}; set ups {}
+      foreach node $nodes {
+        lassign $node x y
+        set i 0
+        foreach item $items {
+          if {[lindex $item 0] eq "via" && [lindex $item 4] == $x && [lindex $item 5] == $y} {
+            set bottom [[lindex $item 3] getBottomLayer]
+            if {$bottom eq $lower} { lappend downs $i } elseif {$bottom eq $layer} { lappend ups $i }
+          }
+          incr i
+        }
+      }
+      if {[llength $downs] != 1 || [llength $ups] < 1} { dict incr stats unresolved; continue }
+      set down_item [lindex $items [lindex $downs 0]]
+      set up_item [lindex $items [lindex $ups 0]]
+      set up_items [lmap up $ups {lindex $items $up}]
+      lassign [lrange $down_item 4 5] ax ay
+      set uprule [expr {[$upper getName] in $allowed ? [$ndr getLayerRule $upper] : "NULL"}]
+      # stack the up via on the pin's via, with a patch for the area rule
+      set box1 [via_box [lindex $down_item 3] $layer]
+      set box2 [via_box [lindex $up_item 3] $layer]
+      lassign $box1 a b c d
+      lassign $box2 e f g h
+      set a [expr {min($a,$e)}]; set b [expr {min($b,$f)}]; set c [expr {max($c,$g)}]; set d [expr {max($d,$h)}]
+      set need [$layer getArea]
+      if {$need < 100} { set need [expr {$need * 1e6}] }
+      if {($c - $a) * ($d - $b) < $need} {
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set grow [snap [expr {ceil(($need / ($c - $a) - ($d - $b)) / 2.0) + 5}]]
+          set b [expr {$b - $grow}]; set d [expr {$d + $grow}]
+        } else {
+          set grow [snap [expr {ceil(($need / ($d - $b) - ($c - $a)) / 2.0) + 5}]]
+          set a [expr {$a - $grow}]; set c [expr {$c + $grow}]
+        }
+      }
+      set kept {}
+      foreach item $items {
+        lassign $item kind l
+        if {$kind in {seg rect} && $l eq $layer} {
+          set px [lindex $item 3]; set py [lindex $item 4]
+          if {"$px $py" in $nodes} continue
+        }
+        if {$item in $up_items} continue
+        lappend kept $item
+      }
+      lappend kept [list rect $layer NULL $ax $ay $a $b $c $d]
+      lappend kept [list via $layer NULL [lindex $up_item 3] $ax $ay]
+      foreach item $up_items {
+        lassign [lrange $item 4 5] bx by
+        if {$ax == $bx || $ay == $by} {
+          lappend kept [list seg $upper $uprule $ax $ay $bx $by]
+        } else {
+          lappend kept [list seg $upper $uprule $ax $ay $ax $by]
+          lappend kept [list seg $upper $uprule $ax $by $bx $by]
+        }
+        lappend moved "$bx $by"
+      }
+      set items $kept
+      dict incr stats jogs
+    }
+  }
+  set out {}
+  foreach item $items {
+    lassign $item kind layer rule
+    set lname [$layer getName]
+    if {$lname in $allowed} {
+      if {$kind eq "seg" && $rule eq "NULL"} {
+        lset item 2 [$ndr getLayerRule $layer]
+        dict incr stats widened
+      } elseif {$kind eq "rect"} {
+        lassign $item - - - x y a b c d
+        set want [expr {2 * [$layer getWidth]}]
+        if {$c - $a < $want} { set a [snap [expr {($a + $c - $want) / 2.0}]]; set c [expr {$a + $want}]; dict incr stats patches }
+        if {$d - $b < $want} { set b [snap [expr {($b + $d - $want) / 2.0}]]; set d [expr {$b + $want}]; dict incr stats patches }
+        set item [list rect $layer $rule $x $y $a $b $c $d]
+      }
+    }
+    lappend out $item
+  }
+  encode $net [merge_segments [trim_ends [merge_segments $out] $moved]]
+  return $stats
+}
+
+# --------------------------------------------------------------
+# Router violations
+# --------------------------------------------------------------
+
+# Each violation as {type nets box}, the box in microns.
+proc read_violations {file} {
+    set records {}
+    set names {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line - type]} {
+            set names {}
+        } elseif {[regexp {srcs:(.*)} $line - sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.*)$} $source - name]} {
+                    lappend names [string map {\\ {}} $name]
+                }
+            }
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line - x0 y0 x1 y1]} {
+            lappend records [list $type $names [list $x0 $y0 $x1 $y1]]
+        }
+    }
+    close $channel
+    return $records
+}
+
+# Whether one of the net's pins lies within 0.5 um of a fault box.
+proc pin_at_fault {name box} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    foreach iterm [[$block findNet $name] getITerms] {
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - $dbu / 2 <= $x1 * $dbu && [$pin xMax] + $dbu / 2 >= $x0 * $dbu
+                && [$pin yMin] - $dbu / 2 <= $y1 * $dbu && [$pin yMax] + $dbu / 2 >= $y0 * $dbu} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# --------------------------------------------------------------
+# Landing rounds
+# --------------------------------------------------------------
+
+source [file join [file dirname [info script]] slice_clock_trunks.tcl]
+source $::env(CLOCK_LANDING_CHECK_TCL)
+
+set landing_block  [ord::get_db_block]
+set landing_dbu    [$landing_block getDbUnitsPerMicron]
+set landing_layers $::env(CLOCK_LANDING_LAYERS)
+set landing_dir    $::env(CLOCK_LANDING_DIR)
+file mkdir $landing_dir
+
+set landing_trunks {}
+foreach port $::env(CLOCK_LANDING_PORTS) {
+    lappend landing_trunks {*}[clock_trunk_nets $port]
+}
+set landing_names [lmap net $landing_trunks {$net getName}]
+
+set landing_rounds $::env(CLOCK_LANDING_ROUNDS)
+set landing_seen {}
+for {set round 1} {$round <= $landing_rounds} {incr round} {
+    set before [dict create]
+    set totals [dict create widened 0 patches 0 jogs 0 unresolved 0]
+    foreach net $landing_trunks {
+        if {[$net getWire] eq "NULL"} continue
+        dict set before [$net getName] [decode $net]
+        dict for {key value} [land_net $net $landing_layers] {
+            dict incr totals $key $value
+        }
+    }
+    set violations [read_violations [count_route_violations $landing_dir/round_$round.drc]]
+    utl::report "Clock landing round $round: [dict get $totals widened] tapers widened,\
+        [dict get $totals patches] patch sides widened, [dict get $totals jogs] jogs stacked,\
+        [dict get $totals unresolved] left, [llength $violations] router violations"
+    if {![llength $violations]} break
+
+    # The last round keeps the router's wire where a landing still
+    # collides: first on the trunk whose pin is at the fault, then on
+    # every trunk that a fault names.
+    if {$round == $landing_rounds} {
+        set restored {}
+        foreach record $violations {
+            lassign $record type names box
+            set landed [lmap name $names {expr {[pin_at_fault $name $box] ? $name : [continue]}}]
+            if {[llength $landed] != 1} {
+                set landed $names
+            }
+            foreach name $landed {
+                if {$name in $landing_names && $name ni $restored && [dict exists $before $name]} {
+                    encode [$landing_block findNet $name] [dict get $before $name]
+                    lappend restored $name
+                }
+            }
+        }
+        set left [read_violations [count_route_violations $landing_dir/restored.drc]]
+        foreach record $left {
+            foreach name [lindex $record 1] {
+                if {$name in $landing_names && $name ni $restored && [dict exists $before $name]} {
+                    encode [$landing_block findNet $name] [dict get $before $name]
+                    lappend restored $name
+                }
+            }
+        }
+        if {[llength $left]} {
+            set left [read_violations [count_route_violations $landing_dir/restored_all.drc]]
+        }
+        utl::report "Clock landing: router wire kept on [llength $restored] trunks ([join $restored { }]),\
+            [llength $left] router violations"
+        if {[llength $left]} {
+            utl::error FLW 901 "Clock landing left [llength $left] router violations, see $landing_dir"
+        }
+        break
+    }
+
+    # Other nets give way to the new metal. Of two trunks that collide,
+    # the one without a pin at the fault gives way, and the other one
+    # the next time the fault comes back.
+    set victims {}
+    foreach record $violations {
+        lassign $record type names box
+        set others {}
+        foreach name $names {
+            if {$name ni $landing_names} {
+                lappend others $name
+            }
+        }
+        if {[llength $others]} {
+            foreach name $others {
+                if {$name ni $victims} { lappend victims $name }
+            }
+            continue
+        }
+        lassign $box x0 y0
+        set chosen [lindex $names end]
+        foreach name $names {
+            if {![pin_at_fault $name $box]} {
+                set chosen $name
+                break
+            }
+        }
+        set place "$x0 $y0"
+        if {[llength [lsearch -all -exact $landing_seen $place]] % 2} {
+            foreach name $names {
+                if {$name ne $chosen} {
+                    set chosen $name
+                    break
+                }
+            }
+        }
+        lappend landing_seen $place
+        if {$chosen ni $victims} { lappend victims $chosen }
+    }
+    foreach name $victims {
+        set net [$landing_block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "Clock landing round $round: [llength $victims] nets routed again"
+    detailed_route -output_drc $landing_dir/route_$round.drc -droute_end_iter 64 -verbose 0
+}
