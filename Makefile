@@ -13,6 +13,7 @@ include flow/flow.mk
 -include flow/top.mk
 include tools/checks.mk
 include scripts/signoff.mk
+include scripts/integration.mk
 
 .PHONY: all ci model check-model lock bench mutants coverage early signoff handoff clean
 
@@ -60,7 +61,8 @@ handoff: slice-views slice-gds top-gds top-views
 # Continuous integration
 # --------------------------------------------------------------
 
-ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early
+ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early \
+    integration-figures-fails
 
 clean:
 	rm -rf build/*

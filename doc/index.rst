@@ -8,3 +8,4 @@ Waterline-NBLDPC decoder
    spec
    interface
    design_review
+   integration
