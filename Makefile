@@ -11,6 +11,7 @@ THREADS     ?= 8
 include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/handoff.mk
 include tools/checks.mk
 include scripts/signoff.mk
 include scripts/integration.mk
@@ -55,7 +56,7 @@ coverage: grade
 
 early: slice-early top-early
 
-handoff: slice-views slice-gds top-gds top-views
+handoff: slice-handoff top-handoff
 
 # --------------------------------------------------------------
 # Continuous integration

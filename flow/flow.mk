@@ -172,7 +172,6 @@ $(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) flow/route_clock_check.tcl flow/slice_repo
 # --------------------------------------------------------------
 
 SLICE_VIEWS     := $(SLICE_BUILD)/views
-SLICE_VIEW_SDC  := $(SLICE_VIEWS)/nbldpc_slice.sdc
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/nbldpc_slice.lef
 SLICE_PICTURE   := doc/images/nbldpc_slice.png
 SLICE_SRAM_LIB  := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -180,6 +179,9 @@ SLICE_VIEW_LIBS_aged_slow_1p08V_125C := $(AGED_CELLS) $(AGED_EDGE_SRAM)
 SLICE_VIEW_LIBS_typ_1p20V_25C        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_SRAM_LIB)_typ_1p20V_25C.lib
 SLICE_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM_LIB)_fast_1p32V_m55C.lib
 SLICE_CORNERS   := aged_slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SLICE_VIEW_FILES := $(SLICE_VIEW_LEF) $(addprefix $(SLICE_VIEWS)/nbldpc_slice,.v .pg.v .spef .block .func.sdc .shift.sdc) \
+                    $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/nbldpc_slice_$(corner).lib)
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 slice-gds: $(SLICE_FINAL_GDS)
 
@@ -191,25 +193,37 @@ $(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF)
 
 slice-views: $(SLICE_VIEW_LEF)
 
-# The timing views are written from the functional constraints without
-# their set_driving_cell lines, which would put the slow library's
-# port driver into every arc.
-$(SLICE_VIEW_LEF): $(SLICE_FINAL_DEF) $(SLICE_FUNC_SDC) flow/views_slice.tcl
+# The netlists and parasitics come from the final database. Each mode's
+# stand-alone SDC is resolved on it at the aged slow corner, and every
+# corner's timing view is written from the functional one.
+$(SLICE_VIEW_LEF): $(SLICE_FINAL_DB) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
+                   flow/views_slice.tcl
+	rm -f $(SLICE_VIEW_FILES) $@.part
 	mkdir -p $(SLICE_VIEWS)
-	grep -v '^set_driving_cell' $(SLICE_FUNC_SDC) > $(SLICE_VIEW_SDC)
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/nbldpc_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/nbldpc_slice.spef
+	LAYOUT_DB=$(SLICE_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(SLICE_VIEWS) \
+	    $(call layout_script,flow/handoff_netlist.tcl,$(SLICE_VIEWS)/netlist.log)
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_slice.$$mode.sdc \
+	    HANDOFF_SDC=$(SLICE_VIEWS)/nbldpc_slice.$$mode.sdc VIEW_LIBS="$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C)" \
+	    LAYOUT_DB=$(SLICE_FINAL_DB) VIEW_SPEF=$(SLICE_VIEWS)/nbldpc_slice.spef \
+	    $(call layout_script,flow/handoff_sdc.tcl,$(SLICE_VIEWS)/sdc_$$mode.log); \
+	done
 	for corner in $(SLICE_CORNERS); do \
 	    case $$corner in \
 	        aged_slow_1p08V_125C) libs="$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C)"; lef=$@.part ;; \
 	        typ_1p20V_25C)        libs="$(SLICE_VIEW_LIBS_typ_1p20V_25C)"; lef= ;; \
 	        fast_1p32V_m40C)      libs="$(SLICE_VIEW_LIBS_fast_1p32V_m40C)"; lef= ;; \
 	    esac; \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(SLICE_FINAL_DB) VIEW_SDC=$(SLICE_VIEW_SDC) \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(SLICE_FINAL_DB) VIEW_SDC=$(SLICE_VIEWS)/nbldpc_slice.func.sdc \
 	    VIEW_SPEF=$(SLICE_VIEWS)/nbldpc_slice.spef VIEW_DIR=$(SLICE_VIEWS) \
 	    VIEW_LEF=$$lef \
 	    $(call layout_script,flow/views_slice.tcl,$(SLICE_VIEWS)/views_$$corner.log); \
 	done
+	missing=; \
+	for view in $(filter-out $@,$(SLICE_VIEW_FILES)) $@.part; do \
+	    test -s $$view || missing="$$missing $$view"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "Views missing:$$missing"; exit 1; fi
 	mv $@.part $@
 
 # The picture is generated and committed beside this rule.

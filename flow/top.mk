@@ -279,24 +279,27 @@ top-clock-slew: $(TOP_FINAL_DEF)
 
 TOP_VIEWS      := $(TOP_BUILD)/views
 TOP_VIEW_LEF   := $(TOP_VIEWS)/nbldpc_top.lef
-TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(TOP_VIEWS)/nbldpc_top.v $(TOP_VIEWS)/nbldpc_top.spef \
-                  $(TOP_VIEWS)/nbldpc_top.func.sdc $(TOP_VIEWS)/nbldpc_top.shift.sdc \
+TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(addprefix $(TOP_VIEWS)/nbldpc_top,.v .pg.v .spef .block .func.sdc .shift.sdc) \
                   $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/nbldpc_top_$(corner).lib)
 
 top-views: $(TOP_VIEW_LEF)
 
-# The views come from the database after the ECO, with the parasitics
-# that the flow extracted from it. As at the slice, the constraints lose
-# their set_driving_cell lines, which would put the slow library's port
-# driver into every arc.
-$(TOP_VIEW_LEF): $(TOP_FINAL_DEF) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) flow/views_top.tcl
+# The views come from the database after the ECO, as at the slice: the
+# netlists and parasitics from the database itself, each mode's
+# stand-alone SDC resolved on it at the aged slow corner, and every
+# corner's timing view from the functional one.
+$(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) flow/handoff_netlist.tcl \
+                 flow/handoff_sdc.tcl flow/views_top.tcl
 	rm -f $(TOP_VIEW_FILES) $@.part
 	mkdir -p $(TOP_VIEWS)
+	LAYOUT_DB=$(TOP_ECO_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
+	    $(call layout_script,flow/handoff_netlist.tcl,$(TOP_VIEWS)/netlist.log)
 	for mode in func shift; do \
-	    grep -v '^set_driving_cell' constraints/nbldpc_top.$$mode.sdc > $(TOP_VIEWS)/nbldpc_top.$$mode.sdc; \
+	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	    HANDOFF_SDC=$(TOP_VIEWS)/nbldpc_top.$$mode.sdc VIEW_LIBS="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" \
+	    LAYOUT_DB=$(TOP_ECO_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
+	    $(call layout_script,flow/handoff_sdc.tcl,$(TOP_VIEWS)/sdc_$$mode.log); \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/nbldpc_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/nbldpc_top.spef
 	for corner in $(SLICE_CORNERS); do \
 	    case $$corner in \
 	        aged_slow_1p08V_125C) libs="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)"; lef=$@.part ;; \

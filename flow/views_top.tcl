@@ -12,7 +12,8 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(LAYOUT_DB)
 set design [[ord::get_db_block] getName]
 
-set ::clock_tree_built 1
+# The stand-alone SDC sets no driving cell, which would put the slow
+# library's port driver into every arc.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)

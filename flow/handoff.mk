@@ -1,0 +1,125 @@
+# ==============================================================
+# handoff.mk   hand-off views of both levels, read back
+# ==============================================================
+
+# Included after flow/flow.mk and flow/top.mk, whose views, final
+# databases and GDS it takes.
+
+.PHONY: slice-handoff top-handoff handoff-fails
+
+SLICE_HANDOFF       := $(SLICE_BUILD)/handoff
+SLICE_HANDOFF_CHECK := $(SLICE_BUILD)/handoff_check
+TOP_HANDOFF         := $(TOP_BUILD)/handoff
+TOP_HANDOFF_CHECK   := $(TOP_BUILD)/handoff_check
+HANDOFF_FAILS       := $(BUILD)/tests/handoff_fails
+HANDOFF_TECH_LEF    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+HANDOFF_SCRIPTS     := flow/handoff_common.tcl flow/handoff_check_lef.tcl flow/handoff_check_lib.tcl \
+                       flow/handoff_check_netlist.tcl flow/handoff_check_sdc.tcl flow/handoff_check_gds.py
+
+# Largest difference, in ns, between a time under the stand-alone SDC
+# and under the project's, which write_sdc rounds to 1e-6 ns.
+HANDOFF_TOLERANCE := 0.001
+
+# --------------------------------------------------------------
+# Read-back steps
+# --------------------------------------------------------------
+
+# $(call read_clean,LOG)
+# The timing read-back links the netlist from Liberty alone, and the
+# tool's warning of that is expected. Any other warning or error fails.
+read_clean = if grep -E '^\[(WARNING|ERROR) ' $(1) | grep -v -E '$(or $(LAYOUT_EXPECTED_WARNINGS),^$$)'; then \
+                 echo "FAIL $(notdir $(1)): the warnings above"; exit 1; \
+             fi
+
+# $(call check_gds,GDS,BLOCK,LOG)
+check_gds = python3 flow/handoff_check_gds.py $(1) $(2) > $(3) 2>&1 || { cat $(3); exit 1; }; \
+            tail -1 $(3)
+
+# $(call check_lef,LEF,BLOCK,LOG)
+check_lef = TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEF=$(1) BLOCK_FILE=$(2) \
+            $(call layout_script,flow/handoff_check_lef.tcl,$(3)); \
+            tail -1 $(3); $(call read_clean,$(3))
+
+# $(call check_netlist,NETLIST,LEFS,LIBRARIES,BLOCK,LOG)
+check_netlist = CHECK_NETLIST=$(1) CHECK_LEFS="$(2)" CHECK_LIBS="$(3)" BLOCK_FILE=$(4) \
+                $(call layout_script,flow/handoff_check_netlist.tcl,$(5)); \
+                tail -1 $(5); $(call read_clean,$(5))
+
+# $(call check_lib,LIBERTY,CORNER,BLOCK,FUNC_SDC,LOG)
+check_lib = CHECK_LIB=$(1) CHECK_CORNER=$(2) BLOCK_FILE=$(3) CHECK_SDC=$(4) \
+            $(call layout_script,flow/handoff_check_lib.tcl,$(5)); \
+            tail -1 $(5); $(call read_clean,$(5))
+
+# $(call check_sdc,ROLE,SDC,LIBRARIES,VIEWS_STEM,BLOCK,DIR,LOG)
+# The reference role times the project's SDC and keeps its measures in
+# DIR, which the hand-off role then compares.
+check_sdc = CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).v CHECK_SPEF=$(4).spef \
+            BLOCK_FILE=$(5) CHECK_DIR=$(6) CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+            $(call layout_script,flow/handoff_check_sdc.tcl,$(7)); \
+            tail -1 $(7); $(call read_clean,$(7))
+
+# --------------------------------------------------------------
+# Hand-off of one level
+# --------------------------------------------------------------
+
+# $(call handoff,DESIGN,VIEWS,GDS,OUT,CHECK,SLOW_LIBRARIES,CORNERS,LEFS)
+# The views are copied beside the GDS, every file must be there, and
+# each is read back by the tool that takes it in.
+define handoff
+rm -rf $(4) $(5)
+mkdir -p $(4) $(5)/func $(5)/shift
+cp $(foreach suffix,.lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(2)/$(1)$(suffix)) $(4)/
+cp $(3) $(4)/$(1).gds
+missing=; \
+for file in $(foreach suffix,.gds .lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
+    test -s $$file || missing="$$missing $$file"; \
+done; \
+if [ -n "$$missing" ]; then echo "FAIL hand-off files missing:$$missing"; exit 1; fi
+$(call check_gds,$(4)/$(1).gds,$(2)/$(1).block,$(5)/gds.log)
+$(call check_lef,$(4)/$(1).lef,$(2)/$(1).block,$(5)/lef.log)
+$(call check_netlist,$(4)/$(1).pg.v,$(8),$(6),$(2)/$(1).block,$(5)/netlist.log)
+for corner in $(7); do \
+    $(call check_lib,$(4)/$(1)_$$corner.lib,$$corner,$(2)/$(1).block,$(4)/$(1).func.sdc,$(5)/lib_$$corner.log); \
+done
+for mode in func shift; do \
+    $(call check_sdc,reference,constraints/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/reference.log); \
+    $(call check_sdc,handoff,$(4)/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/handoff.log); \
+done
+grep -h -E '^(PASS|FAIL) ' $(5)/gds.log $(5)/lef.log $(5)/netlist.log $(5)/lib_*.log $(5)/*/handoff.log > $(5)/summary.txt.part
+mv $(5)/summary.txt.part $(5)/summary.txt
+endef
+
+slice-handoff: $(SLICE_HANDOFF_CHECK)/summary.txt
+
+$(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS))
+
+top-handoff: $(TOP_HANDOFF_CHECK)/summary.txt
+
+$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS))
+
+# --------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------
+
+# The slice's functional SDC as the views once carried it, still
+# sourcing the sign-off helper, and a Liberty view cut short. Each
+# read-back must fail, with its own reason.
+HANDOFF_BAD_SDC := tests/cases/handoff_bad_sdc/nbldpc_slice.func.sdc
+HANDOFF_BAD_LIB := tests/cases/handoff_bad_liberty/cut_short.awk
+
+handoff-fails: $(SLICE_VIEW_LEF) $(HANDOFF_SCRIPTS) $(HANDOFF_BAD_SDC) $(HANDOFF_BAD_LIB)
+	rm -rf $(HANDOFF_FAILS)
+	mkdir -p $(HANDOFF_FAILS)/sdc
+	$(call check_sdc,reference,$(SLICE_FUNC_SDC),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice,$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/sdc,$(HANDOFF_FAILS)/sdc/reference.log)
+	if ( $(call check_sdc,handoff,$(HANDOFF_BAD_SDC),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice,$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/sdc,$(HANDOFF_FAILS)/sdc/handoff.log) ) > /dev/null; then \
+	    echo "FAIL handoff-fails: the SDC that sources the helper was passed"; exit 1; \
+	fi
+	grep -E '^FAIL .*(stands alone|read, error)' $(HANDOFF_FAILS)/sdc/handoff.log
+	awk -f $(HANDOFF_BAD_LIB) $(SLICE_VIEWS)/nbldpc_slice_typ_1p20V_25C.lib > $(HANDOFF_FAILS)/nbldpc_slice_typ_1p20V_25C.lib
+	if ( $(call check_lib,$(HANDOFF_FAILS)/nbldpc_slice_typ_1p20V_25C.lib,typ_1p20V_25C,$(SLICE_VIEWS)/nbldpc_slice.block,$(SLICE_VIEWS)/nbldpc_slice.func.sdc,$(HANDOFF_FAILS)/lib.log) ) > /dev/null; then \
+	    echo "FAIL handoff-fails: the Liberty view cut short was passed"; exit 1; \
+	fi
+	grep -E '^\[ERROR ' $(HANDOFF_FAILS)/lib.log
+	echo "PASS handoff-fails: both bad inputs were refused"
