@@ -24,3 +24,11 @@ FLOW_LAYOUT_EXE = $(LAYOUT_TOOL)
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 \
                 || { tail -30 $(2); exit 1; }
+
+# --------------------------------------------------------------
+# Hand-off read-back
+# --------------------------------------------------------------
+
+# laypnr warns (LPN-0068) that a netlist read without LEF is linked
+# from Liberty alone, which the timing read-back does on purpose.
+LAYOUT_EXPECTED_WARNINGS := LPN-0068
