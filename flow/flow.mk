@@ -148,7 +148,7 @@ $(SLICE_CTS_DB): $(SLICE_PLACED) $(SLICE_FLOW_SDC) flow/cts_repair.tcl flow/slic
 
 slice-grt: $(SLICE_GRT_DB)
 
-$(SLICE_GRT_DB): $(SLICE_CTS_DB) flow/route_global.tcl flow/clock_orient.tcl flow/slice_clock_trunks.tcl tools/route_clock_layers.tcl
+$(SLICE_GRT_DB): $(SLICE_CTS_DB) flow/route_global.tcl flow/slice_clock_trunks.tcl tools/route_clock_layers.tcl
 	$(SLICE_FLOW) do-5_1_grt
 	$(call slice_report,$@,grt)
 

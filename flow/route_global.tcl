@@ -30,6 +30,3 @@ foreach net $::clock_trunks {
     assign_ndr -ndr $::clock_ndr -net [$net getName]
 }
 utl::report "Clock trunk rule $::clock_ndr on [llength $::clock_trunks] nets, layers $::clock_ndr_layers"
-
-source [file join [file dirname [info script]] clock_orient.tcl]
-orient_clock_drivers $::clock_trunks
