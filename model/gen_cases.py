@@ -22,6 +22,8 @@ NOMINAL_ESN0_DB = 9.5
 FAILING_ESN0_DB = 6.0
 MARGINAL_ESN0_DB = 6.5
 CONFIG_RESERVED = 0x5A5A5A5A5A5A5A5A5A5A5A5 << 5
+ZERO_FLAG_ENTRIES = (range(1, 9), range(9, 16))
+ZERO_FLAG_BATCH = 20000
 
 # ---------------------------------------------------------------------
 # Frame builders
@@ -65,6 +67,135 @@ def tied_frame(encoder, rng, shares):
     return metrics
 
 # ---------------------------------------------------------------------
+# Zero-flag frame
+# ---------------------------------------------------------------------
+
+
+def missed_zero_flag(entry, checks=slice(None)):
+    """Combiner of a check node whose transform never flags entry k as zero."""
+    def combiner(sign, zero, log):
+        zero = zero.copy()
+        zero[checks, ..., entry] = False
+        return model.combine_direct(sign, zero, log)
+    return combiner
+
+
+class MissedZeroDecoder(model.Decoder):
+    def __init__(self, code, slice_index, entry):
+        super().__init__(code)
+        first = model.Z * slice_index
+        self.combiner = missed_zero_flag(entry, slice(first, first + model.Z))
+
+    def check_phase(self, v2c):
+        messages = v2c.reshape(model.CHECKS, 4, model.ENTRIES)
+        written = model.check_node(messages, self.code.check_coef, combiner=self.combiner)
+        return written.reshape(model.ROWS, model.EDGES_PER_SLICE, model.ENTRIES)
+
+
+def check_inputs(rng, count):
+    """Two-way ties, peaks with one mid-range entry and ordinary vectors, one edge each."""
+    rows = np.arange(count)
+    tied = np.full((count, model.ENTRIES), 63)
+    first = rng.integers(0, 16, count)
+    tied[rows, first] = 0
+    tied[rows, (first + rng.integers(1, 16, count)) % 16] = 0
+    peaked = np.full((count, model.ENTRIES), 63)
+    peak = rng.integers(0, 16, count)
+    other = (peak + rng.integers(1, 16, count)) % 16
+    peaked[rows, other] = rng.integers(4, 64, count)
+    peaked[rows, peak] = 0
+    ordinary = rng.integers(0, 64, (count, model.ENTRIES))
+    ordinary -= ordinary.min(axis=1, keepdims=True)
+    return [tied, peaked, peaked[rng.permutation(count)], ordinary]
+
+
+def zero_flag_frame(encoder, code, rng, slice_index, entries):
+    """Certain symbols of one codeword, except that for each entry k of
+    the slice's transform one check of the slice has three inputs that
+    make a single output entry turn on the zero flag of k, and the
+    variable at its fourth edge has a channel tie that this entry breaks
+    after one iteration. No check takes part in two of these.
+    """
+    decoder = model.Decoder(code)
+    word = random_codeword(encoder, rng)
+    metrics = np.full((model.SYMBOLS, model.ENTRIES), 63)
+    metrics[np.arange(model.SYMBOLS), word] = 0
+    taken = set()
+    for entry in entries:
+        missed = MissedZeroDecoder(code, slice_index, entry)
+        placed = False
+        for check in rng.permutation(model.Z) + model.Z * slice_index:
+            variables = code.check_variable[check]
+            near = {int(v) for c in range(model.CHECKS) if set(code.check_variable[c]) & set(variables)
+                    for v in code.check_variable[c]}
+            if near & taken:
+                continue
+            inputs = check_inputs(rng, ZERO_FLAG_BATCH)
+            order = rng.permutation(4)
+            messages = np.stack([inputs[order[n]] for n in range(4)], axis=1)
+            coefs = np.broadcast_to(code.check_coef[check], (ZERO_FLAG_BATCH, 4))
+            exact = model.check_node(messages, coefs)
+            changed = model.check_node(messages, coefs, combiner=missed_zero_flag(entry))
+            for candidate in np.nonzero(np.count_nonzero(exact != changed, axis=(1, 2)) == 1)[0]:
+                edge = int(np.nonzero(np.any(exact[candidate] != changed[candidate], axis=1))[0][0])
+                trial = metrics.copy()
+                trial[variables] = messages[candidate]
+                tie = break_tie(code, decoder, missed, trial, int(variables[edge]))
+                if tie is None:
+                    continue
+                trial[variables[edge]] = tie
+                if decoder.decode(trial, 1, False).data_words != missed.decode(trial, 1, False).data_words:
+                    metrics = trial
+                    taken |= {int(v) for v in variables}
+                    placed = True
+                    break
+            if placed:
+                break
+        if not placed:
+            raise RuntimeError(f"no check of slice {slice_index} found for entry {entry}")
+
+    # a later check must not have undone an earlier one
+    for entry in entries:
+        missed = MissedZeroDecoder(code, slice_index, entry)
+        if decoder.decode(metrics, 1, False).data_words == missed.decode(metrics, 1, False).data_words:
+            raise RuntimeError(f"zero flag of entry {entry} no longer changes the decisions")
+    return metrics
+
+
+def break_tie(code, decoder, missed, metrics, variable):
+    """Channel vector of the variable whose hard decision after one
+    iteration turns on the one entry in which the two decoders differ.
+    """
+    zero = np.zeros((model.ROWS, model.EDGES_PER_SLICE, model.ENTRIES), dtype=np.int64)
+    v2c, _ = decoder.variable_phase(metrics, zero)
+    sums = []
+    for current in (decoder, missed):
+        c2v = current.check_phase(v2c)
+        sums.append(sum(c2v[code.variable_slice[variable, side], code.variable_address[variable, side]]
+                        for side in range(2)))
+    exact, changed = sums
+    entries = np.nonzero(exact != changed)[0]
+    if len(entries) != 1:
+        return None
+    e = int(entries[0])
+    step = int(changed[e] - exact[e])
+    for f in range(model.ENTRIES):
+        if f == e:
+            continue
+        # ties go to the lower value
+        if step > 0:
+            gap = 0 if e < f else -1
+        else:
+            gap = 1 if e < f else 0
+        level = max(exact[e], exact[f]) + 2
+        vector = np.full(model.ENTRIES, 63)
+        vector[e] = level + gap - exact[e]
+        vector[f] = level - exact[f]
+        if vector[e] <= 63 and vector[f] <= 63:
+            return vector
+    return None
+
+# ---------------------------------------------------------------------
 # Sets
 # ---------------------------------------------------------------------
 
@@ -103,6 +234,13 @@ def build_sets(encoder):
     rng = np.random.default_rng(123)
     frames = noisy_frames(encoder, rng, [MARGINAL_ESN0_DB] * 2)
     sets.append(("marginal", [(frame, 6, True, 0) for frame in frames]))
+
+    # one iteration, so that a decision turns on one check-node entry
+    rng = np.random.default_rng(106)
+    code = model.Code()
+    frames = [zero_flag_frame(encoder, code, rng, slice_index, entries)
+              for slice_index in range(model.ROWS) for entries in ZERO_FLAG_ENTRIES]
+    sets.append(("zeroflag", [(frame, 1, False, 0) for frame in frames]))
     return sets
 
 # ---------------------------------------------------------------------
@@ -162,7 +300,11 @@ def write_readme(rows):
              "(some on a wrong symbol) and ordinary vectors raised by an offset, so that their minimum is "
              "not 0. The marginal set is sent at "
              f"{MARGINAL_ESN0_DB} dB, where neither frame converges and the unsatisfied count follows "
-             "single steps of the check-node quantization.\n")
+             "single steps of the check-node quantization. Each frame of the zeroflag set is one codeword of "
+             "certain symbols run for one iteration, except for the variables of one check of a slice for each "
+             "transform entry 1 to 15 (frames 2p and 2p + 1 for slice p). A hard decision at each such check turns "
+             "on whether the zero flag of that entry is set, which moves a transform output by only a few units in "
+             "65,536.\n")
     (CASES_PATH / "README.rst").write_text(intro + "\n".join(lines) + notes)
 
 

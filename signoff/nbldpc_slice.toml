@@ -32,6 +32,17 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # --------------------------------------------------------------
+# Benches
+# --------------------------------------------------------------
+
+# The slice alone, for what the top never drives: commands while the
+# slice's own reset synchronizer still holds it.
+[[extra_bench]]
+top      = "nbldpc_slice_tb"
+files    = ["tb/nbldpc_slice_tb.sv"]
+plusargs = ["+test=ports"]
+
+# --------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------
 

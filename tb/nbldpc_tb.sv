@@ -29,7 +29,8 @@ module nbldpc_tb;
     localparam int SET_TIED     = 3;
     localparam int SET_WORKLOAD = 4;
     localparam int SET_MARGINAL = 5;
-    localparam int SETS         = 6;
+    localparam int SET_ZEROFLAG = 6;
+    localparam int SETS         = 7;
 
     localparam int NOISY_FRAMES    = 6;
     localparam int CLEAN_FRAMES    = 4;
@@ -37,7 +38,8 @@ module nbldpc_tb;
     localparam int TIED_FRAMES     = 3;
     localparam int WORKLOAD_FRAMES = 4;
     localparam int MARGINAL_FRAMES = 2;
-    localparam int MAX_FRAMES      = 6;
+    localparam int ZEROFLAG_FRAMES = 8;
+    localparam int MAX_FRAMES      = 8;
 
     // Sentinels mark lines that $readmemh did not fill, because a short
     // or missing file is only a warning in some simulators.
@@ -225,6 +227,7 @@ module nbldpc_tb;
     logic [95:0] tied_beats     [TIED_FRAMES*FRAME_LINES];
     logic [95:0] workload_beats [WORKLOAD_FRAMES*FRAME_LINES];
     logic [95:0] marginal_beats [MARGINAL_FRAMES*FRAME_LINES];
+    logic [95:0] zeroflag_beats [ZEROFLAG_FRAMES*FRAME_LINES];
 
     logic [31:0] noisy_words    [NOISY_FRAMES*EXPECT_LINES];
     logic [31:0] clean_words    [CLEAN_FRAMES*EXPECT_LINES];
@@ -232,6 +235,7 @@ module nbldpc_tb;
     logic [31:0] tied_words     [TIED_FRAMES*EXPECT_LINES];
     logic [31:0] workload_words [WORKLOAD_FRAMES*EXPECT_LINES];
     logic [31:0] marginal_words [MARGINAL_FRAMES*EXPECT_LINES];
+    logic [31:0] zeroflag_words [ZEROFLAG_FRAMES*EXPECT_LINES];
 
     int effective_limit [SETS][MAX_FRAMES];
 
@@ -243,6 +247,7 @@ module nbldpc_tb;
             SET_TIED:     return "tied";
             SET_WORKLOAD: return "workload";
             SET_MARGINAL: return "marginal";
+            SET_ZEROFLAG: return "zeroflag";
             default:      return "unknown";
         endcase
     endfunction
@@ -255,6 +260,7 @@ module nbldpc_tb;
             SET_TIED:     return TIED_FRAMES;
             SET_WORKLOAD: return WORKLOAD_FRAMES;
             SET_MARGINAL: return MARGINAL_FRAMES;
+            SET_ZEROFLAG: return ZEROFLAG_FRAMES;
             default:      return 0;
         endcase
     endfunction
@@ -268,6 +274,7 @@ module nbldpc_tb;
             SET_CONFIG:   return config_beats[index];
             SET_TIED:     return tied_beats[index];
             SET_MARGINAL: return marginal_beats[index];
+            SET_ZEROFLAG: return zeroflag_beats[index];
             default:      return workload_beats[index];
         endcase
     endfunction
@@ -281,6 +288,7 @@ module nbldpc_tb;
             SET_CONFIG:   return config_words[index];
             SET_TIED:     return tied_words[index];
             SET_MARGINAL: return marginal_words[index];
+            SET_ZEROFLAG: return zeroflag_words[index];
             default:      return workload_words[index];
         endcase
     endfunction
@@ -292,12 +300,14 @@ module nbldpc_tb;
         foreach (tied_beats[i])     tied_beats[i]     = BEAT_SENTINEL;
         foreach (workload_beats[i]) workload_beats[i] = BEAT_SENTINEL;
         foreach (marginal_beats[i]) marginal_beats[i] = BEAT_SENTINEL;
+        foreach (zeroflag_beats[i]) zeroflag_beats[i] = BEAT_SENTINEL;
         foreach (noisy_words[i])    noisy_words[i]    = WORD_SENTINEL;
         foreach (clean_words[i])    clean_words[i]    = WORD_SENTINEL;
         foreach (config_words[i])   config_words[i]   = WORD_SENTINEL;
         foreach (tied_words[i])     tied_words[i]     = WORD_SENTINEL;
         foreach (workload_words[i]) workload_words[i] = WORD_SENTINEL;
         foreach (marginal_words[i]) marginal_words[i] = WORD_SENTINEL;
+        foreach (zeroflag_words[i]) zeroflag_words[i] = WORD_SENTINEL;
 
         $readmemh("tests/cases/noisy.frames.hex",    noisy_beats);
         $readmemh("tests/cases/clean.frames.hex",    clean_beats);
@@ -305,12 +315,14 @@ module nbldpc_tb;
         $readmemh("tests/cases/tied.frames.hex",     tied_beats);
         $readmemh("tests/cases/workload.frames.hex", workload_beats);
         $readmemh("tests/cases/marginal.frames.hex", marginal_beats);
+        $readmemh("tests/cases/zeroflag.frames.hex", zeroflag_beats);
         $readmemh("tests/cases/noisy.expect.hex",    noisy_words);
         $readmemh("tests/cases/clean.expect.hex",    clean_words);
         $readmemh("tests/cases/config.expect.hex",   config_words);
         $readmemh("tests/cases/tied.expect.hex",     tied_words);
         $readmemh("tests/cases/workload.expect.hex", workload_words);
         $readmemh("tests/cases/marginal.expect.hex", marginal_words);
+        $readmemh("tests/cases/zeroflag.expect.hex", zeroflag_words);
 
         // every line present, status words with a zero frame number
         for (int set = 0; set < SETS; set++) begin
@@ -821,11 +833,16 @@ module nbldpc_tb;
         wait_output_idle();
     endtask
 
-    // tied, uniform and single-peak vectors through the slices
+    // Tied, uniform and single-peak vectors through the slices, then
+    // single iterations whose decisions hang on one transform zero flag
+    // of each entry in each slice.
     task automatic run_tied();
-        watchdog_cycles = 12000;
+        watchdog_cycles = 20000;
         for (int frame = 0; frame < TIED_FRAMES; frame++) begin
             queue_frame(SET_TIED, frame);
+        end
+        for (int frame = 0; frame < ZEROFLAG_FRAMES; frame++) begin
+            queue_frame(SET_ZEROFLAG, frame);
         end
         wait_output_idle();
     endtask
