@@ -183,6 +183,30 @@ proc trim_ends {items ends} {
   return $out
 }
 
+# A patch whose point no longer lies on the net's wire or vias of its
+# layer is left over from a moved piece, and is dropped.
+proc drop_loose_patches {items} {
+  set out {}
+  foreach item $items {
+    if {[lindex $item 0] ne "rect"} { lappend out $item; continue }
+    lassign $item - layer - x y
+    set attached 0
+    foreach other $items {
+      lassign $other kind l
+      if {$kind eq "seg" && $l eq $layer} {
+        lassign $other - - - x1 y1 x2 y2
+        if {$x >= min($x1,$x2) && $x <= max($x1,$x2) && $y >= min($y1,$y2) && $y <= max($y1,$y2)} { set attached 1; break }
+      } elseif {$kind eq "via" && [lindex $other 4] == $x && [lindex $other 5] == $y
+                && ([[lindex $other 3] getBottomLayer] eq $layer || [[lindex $other 3] getTopLayer] eq $layer)} {
+        set attached 1
+        break
+      }
+    }
+    if {$attached} { lappend out $item }
+  }
+  return $out
+}
+
 proc land_net {net allowed} {
   set ndr [$net getNonDefaultRule]
   set items [decode $net]
@@ -220,6 +244,31 @@ proc land_net {net allowed} {
           incr i
         }
       }
+      # A hop between two wires of the layer above is carried up there.
+      if {![llength $downs] && [llength $ups] >= 2} {
+        set up_items [lmap up $ups {lindex $items $up}]
+        set kept {}
+        foreach item $items {
+          lassign $item kind l
+          if {$kind in {seg rect} && $l eq $layer && "[lindex $item 3] [lindex $item 4]" in $nodes} continue
+          if {$item in $up_items} continue
+          lappend kept $item
+        }
+        set uprule [expr {[$upper getName] in $allowed ? [$ndr getLayerRule $upper] : "NULL"}]
+        lassign [lrange [lindex $up_items 0] 4 5] ax ay
+        foreach item [lrange $up_items 1 end] {
+          lassign [lrange $item 4 5] bx by
+          if {$ax == $bx || $ay == $by} {
+            lappend kept [list seg $upper $uprule $ax $ay $bx $by]
+          } else {
+            lappend kept [list seg $upper $uprule $ax $ay $ax $by]
+            lappend kept [list seg $upper $uprule $ax $by $bx $by]
+          }
+        }
+        set items $kept
+        dict incr stats jogs
+        continue
+      }
       if {[llength $downs] != 1 || [llength $ups] < 1} { dict incr stats unresolved; continue }
       set down_item [lindex $items [lindex $downs 0]]
       set up_item [lindex $items [lindex $ups 0]]
@@ -234,8 +283,17 @@ proc land_net {net allowed} {
       set a [expr {min($a,$e)}]; set b [expr {min($b,$f)}]; set c [expr {max($c,$g)}]; set d [expr {max($d,$h)}]
       set need [$layer getArea]
       if {$need < 100} { set need [expr {$need * 1e6}] }
+      # The patch lies along the jog, where the router found room.
+      lassign [lrange $up_item 4 5] bx by
+      if {$ax == $bx && $ay != $by} {
+        set along VERTICAL
+      } elseif {$ay == $by && $ax != $bx} {
+        set along HORIZONTAL
+      } else {
+        set along [$layer getDirection]
+      }
       if {($c - $a) * ($d - $b) < $need} {
-        if {[$layer getDirection] eq "VERTICAL"} {
+        if {$along eq "VERTICAL"} {
           set grow [snap [expr {ceil(($need / ($c - $a) - ($d - $b)) / 2.0) + 5}]]
           set b [expr {$b - $grow}]; set d [expr {$d + $grow}]
         } else {
@@ -287,7 +345,7 @@ proc land_net {net allowed} {
     }
     lappend out $item
   }
-  encode $net [merge_segments [trim_ends [merge_segments $out] $moved]]
+  encode $net [drop_loose_patches [merge_segments [trim_ends [merge_segments $out] $moved]]]
   return $stats
 }
 
@@ -332,6 +390,45 @@ proc pin_at_fault {name box} {
     return 0
 }
 
+# The cell at a fault between two trunks that takes one at an input pin
+# and drives the other, if there is one.
+proc pair_driver {names box} {
+    if {[llength $names] != 2} {
+        return ""
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    foreach {upper lower} [list {*}$names [lindex $names 1] [lindex $names 0]] {
+        foreach iterm [[$block findNet $upper] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - $dbu > $x1 * $dbu || [$pin xMax] + $dbu < $x0 * $dbu
+                    || [$pin yMin] - $dbu > $y1 * $dbu || [$pin yMax] + $dbu < $y0 * $dbu} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getName] eq $lower} {
+                    return $inst
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Mirrors a cell about its vertical axis within its own outline.
+proc mirror_in_place {inst} {
+    set flip [dict create R0 MY MY R0 MX R180 R180 MX]
+    set before [$inst getBBox]
+    set x0 [$before xMin]
+    set y0 [$before yMin]
+    $inst setOrient [dict get $flip [$inst getOrient]]
+    set after [$inst getBBox]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $x0 - [$after xMin]}] [expr {$y + $y0 - [$after yMin]}]
+    utl::report "Clock landing: [$inst getName] mirrored to [$inst getOrient]"
+}
+
 # --------------------------------------------------------------
 # Landing rounds
 # --------------------------------------------------------------
@@ -352,13 +449,17 @@ foreach port $::env(CLOCK_LANDING_PORTS) {
 set landing_names [lmap net $landing_trunks {$net getName}]
 
 set landing_rounds $::env(CLOCK_LANDING_ROUNDS)
+set landing_freeze $::env(CLOCK_LANDING_FREEZE)
 set landing_seen {}
+set landing_frozen {}
+set landing_mirrored {}
 for {set round 1} {$round <= $landing_rounds} {incr round} {
     set before [dict create]
     set totals [dict create widened 0 patches 0 jogs 0 unresolved 0]
     foreach net $landing_trunks {
         if {[$net getWire] eq "NULL"} continue
         dict set before [$net getName] [decode $net]
+        if {[$net getName] in $landing_frozen} continue
         dict for {key value} [land_net $net $landing_layers] {
             dict incr totals $key $value
         }
@@ -369,42 +470,48 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
         [dict get $totals unresolved] left, [llength $violations] router violations"
     if {![llength $violations]} break
 
-    # The last round keeps the router's wire where a landing still
-    # collides: first on the trunk whose pin is at the fault, then on
-    # every trunk that a fault names.
-    if {$round == $landing_rounds} {
+    # From the freezing round on, a trunk that a fault names gets back
+    # its wire as the round found it, which the router had left clean,
+    # and keeps it: of a fault between two trunks, the one with its pin
+    # at the fault. Its neighbours then give way to it.
+    if {$round >= $landing_freeze} {
         set restored {}
         foreach record $violations {
             lassign $record type names box
-            set landed [lmap name $names {expr {[pin_at_fault $name $box] ? $name : [continue]}}]
+            set trunks_named [lmap name $names {expr {$name in $landing_names ? $name : [continue]}}]
+            set landed [lmap name $trunks_named {expr {[pin_at_fault $name $box] ? $name : [continue]}}]
             if {[llength $landed] != 1} {
-                set landed $names
+                set landed $trunks_named
             }
             foreach name $landed {
-                if {$name in $landing_names && $name ni $restored && [dict exists $before $name]} {
+                if {$name ni $restored && [dict exists $before $name]} {
                     encode [$landing_block findNet $name] [dict get $before $name]
                     lappend restored $name
                 }
             }
         }
-        set left [read_violations [count_route_violations $landing_dir/restored.drc]]
-        foreach record $left {
-            foreach name [lindex $record 1] {
-                if {$name in $landing_names && $name ni $restored && [dict exists $before $name]} {
-                    encode [$landing_block findNet $name] [dict get $before $name]
-                    lappend restored $name
+        lappend landing_frozen {*}$restored
+        set violations [read_violations [count_route_violations $landing_dir/frozen_$round.drc]]
+        utl::report "Clock landing round $round: landing taken back on [llength $restored] trunks\
+            ([join $restored { }]), [llength $violations] router violations"
+        if {![llength $violations]} break
+        if {$round == $landing_rounds} {
+            foreach record $violations {
+                foreach name [lindex $record 1] {
+                    if {$name in $landing_names && [dict exists $before $name]} {
+                        encode [$landing_block findNet $name] [dict get $before $name]
+                        if {$name ni $landing_frozen} { lappend landing_frozen $name }
+                    }
                 }
             }
+            set violations [read_violations [count_route_violations $landing_dir/frozen_last.drc]]
+            utl::report "Clock landing: landing taken back on [llength $landing_frozen] trunks in all,\
+                [llength $violations] router violations"
         }
-        if {[llength $left]} {
-            set left [read_violations [count_route_violations $landing_dir/restored_all.drc]]
+        if {![llength $violations]} break
+        if {$round == $landing_rounds} {
+            utl::error FLW 901 "Clock landing left [llength $violations] router violations, see $landing_dir"
         }
-        utl::report "Clock landing: router wire kept on [llength $restored] trunks ([join $restored { }]),\
-            [llength $left] router violations"
-        if {[llength $left]} {
-            utl::error FLW 901 "Clock landing left [llength $left] router violations, see $landing_dir"
-        }
-        break
     }
 
     # Other nets give way to the new metal. Of two trunks that collide,
@@ -419,6 +526,8 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
                 lappend others $name
             }
         }
+        set names [lmap name $names {expr {$name in $landing_frozen ? [continue] : $name}}]
+        if {![llength $names]} continue
         if {[llength $others]} {
             foreach name $others {
                 if {$name ni $victims} { lappend victims $name }
@@ -426,6 +535,22 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
             continue
         }
         lassign $box x0 y0
+        set place "$x0 $y0"
+
+        # A driver whose output wire crosses its own input pin to reach
+        # a load on that side is mirrored in place once, and both of
+        # its trunks are routed again.
+        set driver [pair_driver $names $box]
+        if {$driver ne "" && $driver ni $landing_mirrored} {
+            mirror_in_place $driver
+            lappend landing_mirrored $driver
+            foreach name $names {
+                if {$name ni $victims} { lappend victims $name }
+            }
+            lappend landing_seen $place
+            continue
+        }
+
         set chosen [lindex $names end]
         foreach name $names {
             if {![pin_at_fault $name $box]} {
@@ -433,7 +558,6 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
                 break
             }
         }
-        set place "$x0 $y0"
         if {[llength [lsearch -all -exact $landing_seen $place]] % 2} {
             foreach name $names {
                 if {$name ne $chosen} {
@@ -454,3 +578,5 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     utl::report "Clock landing round $round: [llength $victims] nets routed again"
     detailed_route -output_drc $landing_dir/route_$round.drc -droute_end_iter 64 -verbose 0
 }
+utl::report "Clock landing: [llength $landing_frozen] trunks keep the router's wire\
+    ([join $landing_frozen { }]), no router violation left"

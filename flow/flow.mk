@@ -163,9 +163,12 @@ slice-route: $(SLICE_FINAL_DEF)
 $(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) flow/route_clock_check.tcl flow/slice_report.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_final_def.log)
 	$(call slice_report,$<,final)
-	LAYOUT_DB=$< REPORT_DIR=$(SLICE_BUILD)/reports/final \
+	# A trunk net off its rule is a finding of the clock-layer report,
+	# which make signoff judges, so the layout is still finished here. A
+	# check that ends without its verdict line stops the build.
+	-LAYOUT_DB=$< REPORT_DIR=$(SLICE_BUILD)/reports/final \
 	    $(call layout_script,flow/route_clock_check.tcl,$(SLICE_BUILD)/route_clock_check.log)
-	tail -3 $(SLICE_BUILD)/route_clock_check.log
+	grep -E '^(PASS|FAIL):' $(SLICE_BUILD)/route_clock_check.log
 	mv $@.part $@
 # --------------------------------------------------------------
 # Slice GDS, hand-off views and picture

@@ -102,6 +102,7 @@ export CLOCK_LANDING_CHECK_TCL       = $(PROJECT_ROOT)/tools/clock_landing_check
 export CLOCK_LANDING_PORTS           = clk_core
 export CLOCK_LANDING_LAYERS          = Metal3 Metal4
 export CLOCK_LANDING_ROUNDS          = 10
+export CLOCK_LANDING_FREEZE          = 10
 export CLOCK_LANDING_DIR             = $(WORK_HOME)/clock_landing
 
 # Decap cells break the kit's rule M1.b, so only plain fill is used.
