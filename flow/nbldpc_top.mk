@@ -66,6 +66,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_pins.tcl
 
 export REMOVE_ABC_BUFFERS               = 1
 export PLACE_DENSITY                    = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL     = $(PROJECT_ROOT)/flow/top_stage_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL    = $(PROJECT_ROOT)/flow/top_scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL             = $(PROJECT_ROOT)/flow/top_free_test_pins.tcl
 export PRE_RESIZE_TCL                   = $(PROJECT_ROOT)/flow/top_free_test_pins.tcl
@@ -85,6 +86,12 @@ export SCAN_CHAIN_MAX = 1000
 # within the typical corner's 150 ps.
 export CTS_ARGS               = -sink_clustering_size 8 -max_slew 0.22 -max_skew 0.15 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The delay cell at each chain input adds about 0.3 ns at the fast
+# corner, which keeps hold at the port when the port has no driver.
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/top_scan_in_delay.tcl
+export TOP_SCAN_IN_DELAY_CELL = sg13g2_dlygate4sd3_1
+
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top_cts_repair.tcl
 export TOP_TIMING_SDC         = $(PROJECT_ROOT)/constraints/nbldpc_top.flow.sdc
 export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/nbldpc_top.shift.sdc
