@@ -110,6 +110,16 @@ export TOP_CLOCK_RULE               = $(GRADE_DIR)/nbldpc_top.clock_ndr.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Trunk tapers and jogs at the pins are drawn again at the rule's width
+# after detailed routing, as in the slice.
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/clock_landing.tcl
+export CLOCK_LANDING_CHECK_TCL      = $(PROJECT_ROOT)/tools/clock_landing_check.tcl
+export CLOCK_LANDING_PORTS          = clk_core clk_framer
+export CLOCK_LANDING_LAYERS         = Metal4 Metal5
+export CLOCK_LANDING_ROUNDS         = 10
+export CLOCK_LANDING_FREEZE         = 10
+export CLOCK_LANDING_DIR            = $(WORK_HOME)/clock_landing
+
 # Decap cells break the kit's rule M1.b, so only plain fill is used.
 export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -170,7 +170,7 @@ $(TOP_GRT_DB): $(TOP_CTS_DB) flow/top_route_global.tcl flow/top_slice_antennas.t
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,$@,grt)
 
-$(TOP_ROUTE_DB): $(TOP_GRT_DB)
+$(TOP_ROUTE_DB): $(TOP_GRT_DB) flow/clock_landing.tcl tools/clock_landing_check.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_FINAL_DB): $(TOP_ROUTE_DB)
@@ -197,7 +197,8 @@ top-eco: $(TOP_ECO_FINAL_DB)
 
 # The clock check of the routed database lists the trunk nets off their
 # rule, which the ECO routes again. Its verdict is read after the ECO.
-$(TOP_ECO_DB): $(TOP_FINAL_DB) flow/top_eco.tcl tools/top_eco_clock_layers.tcl flow/top_clock_check.tcl
+$(TOP_ECO_DB): $(TOP_FINAL_DB) flow/top_eco.tcl tools/top_eco_clock_layers.tcl flow/top_clock_check.tcl \
+               flow/clock_landing.tcl flow/clock_landing_stage.tcl tools/clock_landing_check.tcl
 	mkdir -p $(@D) $(TOP_BUILD)/reports/eco
 	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/routed \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check_routed.log)
@@ -207,6 +208,12 @@ $(TOP_ECO_DB): $(TOP_FINAL_DB) flow/top_eco.tcl tools/top_eco_clock_layers.tcl f
 	    ECO_ROUTE_TCL=tools/top_eco_clock_layers.tcl \
 	    REPORT_DIR=$(TOP_BUILD)/reports/eco \
 	    $(call layout_script,flow/top_eco.tcl,$(TOP_BUILD)/eco.log)
+	# The ECO routes trunk nets again, so their landings are redrawn.
+	LAYOUT_DB=$@.part LANDED_DB=$@.part CLOCK_LANDING_CHECK_TCL=tools/clock_landing_check.tcl \
+	    CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYERS="Metal4 Metal5" CLOCK_LANDING_ROUNDS=10 CLOCK_LANDING_FREEZE=10 \
+	    CLOCK_LANDING_DIR=$(TOP_BUILD)/reports/eco/clock_landing \
+	    $(call layout_script,flow/clock_landing_stage.tcl,$(TOP_BUILD)/eco_clock_landing.log)
+	grep -h 'Clock landing: ' $(TOP_BUILD)/eco_clock_landing.log
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	mv $@.part $@
