@@ -197,8 +197,8 @@ In cycle t                   Result
 ===========================  ===================================================================
 ``chk_valid``                bank 0 row ``chk_addr`` read at the edge closing cycle t+2, the
                              result written to bank 1 row 128 + ``chk_addr`` at the edge
-                             closing cycle t+21
-``chk_valid``                ``chk_busy`` high in cycles t+2 to t+21
+                             closing cycle t+20
+``chk_valid``                ``chk_busy`` high in cycles t+2 to t+20
 ``rd_valid``                 ``rd_data`` holds bank 1 row 128 + ``rd_addr`` in cycle t+4 only
 ``wr_valid``                 ``wr_data`` written to bank 0 row ``wr_addr``, readable by a
                              command from cycle t+4 on

@@ -250,28 +250,29 @@ minimum needs a stage of its own.
 Cycle    Step
 =======  ===============================================================
 R+1      SRAM data captured by flops at the macro pins
-R+2      read permutation
-R+3      log to linear
-R+4      forward transform, stages 0 and 1
-R+5      forward transform, stages 2 and 3
-R+6      sign, zero flag and log-magnitude
-R+7      stored in the combiner
-R+11     combiner output, with sums of the other three, D, sign and zero
-R+12     back to linear (E table and shift), signed
-R+13     inverse transform, stages 0 and 1
-R+14     inverse transform, stages 2 and 3
-R+15     back to log, C
-R+16     minimum tree, Cmin
-R+17     subtract and saturate
-R+18     write permutation, into the write register at the macro pins
-R+19     SRAM write edge
+R+2      read permutation and log to linear
+R+3      forward transform, stages 0 and 1
+R+4      forward transform, stages 2 and 3
+R+5      sign, zero flag and log-magnitude
+R+6      stored in the combiner
+R+10     combiner output, with sums of the other three, D, sign and zero
+R+11     back to linear (E table and shift), signed
+R+12     inverse transform, stages 0 and 1
+R+13     inverse transform, stages 2 and 3
+R+14     back to log, C
+R+15     minimum tree, Cmin
+R+16     subtract and saturate
+R+17     write permutation, into the write register at the macro pins
+R+18     SRAM write edge
 =======  ===============================================================
 
-The latency from the read edge to the write edge is 19 cycles against the limit of 20. An assertion
-in the slice checks the limit on every edge. Edge n of a check enters the combiner 4 cycles before it
-leaves, so the output of edge 0 starts one cycle after edge 3 is stored. The combiner therefore holds
-two sets of four vectors (sign, zero flag and 9-bit LOG for 16 entries each), one filling while the
-other drains.
+The read permutation, a four-level rotation of the 15 nonzero entries, shares a cycle with the table
+lookup of the log-to-linear step. The latency from the read edge to the write edge is 18 cycles
+against the limit of 20. An assertion in the slice checks on every edge that its write comes exactly
+18 cycles after its read. Edge n of a check enters the combiner 4 cycles before it leaves, so the
+output of edge 0 starts one cycle after edge 3 is stored. The combiner therefore holds two sets of
+four vectors (sign, zero flag and 9-bit LOG for 16 entries each), one filling while the other
+drains.
 
 LANES = 8
 ---------
@@ -292,29 +293,28 @@ The derived stage table is the following.
 Cycle    Step (first half, second half)
 =======  ==========================================================================
 R+1      SRAM data captured
-R+2      read permutation, full width
-R+3      log to linear, first half
-R+4      log to linear, second half, and forward stages 0 and 1 of the first half
-R+5      forward stages 0 and 1, second half
-R+6      forward stages 2 and 3 (radix 4 across halves), first group
-R+7      forward stages 2 and 3, second group, and log-magnitude of the first
-R+8      log-magnitude of the second group, first group stored
-R+9      second group stored
-R+16     combiner output, first half (edge 0, after the fourth edge's second half)
-R+17     combiner output, second half, and back to linear of the first
-R+18     back to linear of the second half, inverse within-half stages of the first
-R+19     inverse within-half stages of the second half
-R+20     inverse stages across halves, first group
-R+21     inverse stages across halves, second group, and back to log of the first
-R+22     back to log of the second group, partial minimum of the first
-R+23     minimum, Cmin
-R+24     subtract and saturate, full width
-R+25     write permutation, write register
-R+26     SRAM write edge
+R+2      read permutation, full width, and log to linear, first half
+R+3      log to linear, second half, and forward stages 0 and 1 of the first half
+R+4      forward stages 0 and 1, second half
+R+5      forward stages 2 and 3 (radix 4 across halves), first group
+R+6      forward stages 2 and 3, second group, and log-magnitude of the first
+R+7      log-magnitude of the second group, first group stored
+R+8      second group stored
+R+15     combiner output, first half (edge 0, after the fourth edge's second half)
+R+16     combiner output, second half, and back to linear of the first
+R+17     back to linear of the second half, inverse within-half stages of the first
+R+18     inverse within-half stages of the second half
+R+19     inverse stages across halves, first group
+R+20     inverse stages across halves, second group, and back to log of the first
+R+21     back to log of the second group, partial minimum of the first
+R+22     minimum, Cmin
+R+23     subtract and saturate, full width
+R+24     write permutation, write register
+R+25     SRAM write edge
 =======  ==========================================================================
 
-The latency is 26 cycles, over the limit of 20, so LANES = 8 is not used and the RTL implements
-LANES = 16 only. A frame would take about 4,422 cycles at LANES = 8 (section 14).
+The latency is 25 cycles, over the limit of 20, so LANES = 8 is not used and the RTL implements
+LANES = 16 only. A frame would take about 4,450 cycles at LANES = 8 (section 14).
 
 Edge store
 ----------
@@ -647,30 +647,34 @@ A frame must complete within 4,642 core cycles at ten iterations to reach 30 Mb/
 (1,024 bits / (4,642 x 7.35 ns) = 30.0 Mb/s). The cycle budget at LANES = 16 is derived in the
 following table.
 
-==========================  =================================  ============
-Phase                       Derivation                         Cycles
-==========================  =================================  ============
-Check phase                 128 edges + 19 latency + 4 drain   about 151
-Variable phase              128 + variable-phase latency       about 142
-VP0                         one variable phase                 about 142
-Frame at ten iterations     VP0 + 10 x (151 + 142)             about 3,072
-Frame with overhead                                            about 3,100
-==========================  =================================  ============
+==========================  ==================================  ============
+Phase                       Derivation                          Cycles
+==========================  ==================================  ============
+Check phase                 128 edges + 18 latency + 6 drain    152
+Variable phase              128 items + 15 drain                143
+VP0                         one variable phase                  143
+Frame at ten iterations     VP0 + 10 x (152 + 143)              3,093
+Frame start and end         finish cycle and idle wait          about 7
+Frame, measured             bench run test=workload             3,100
+==========================  ==================================  ============
 
-The four drain cycles of the check phase are the slice's port and launch registers ahead of the
-read edge, its ``chk_busy`` register and the top's copy of it. The variable-phase latency of about
-14 cycles covers the read latency, the crossbar registers on both sides, the variable-node unit and
-the write. At 3,100 cycles the block
-decodes about 45 Mb/s coded. The sustained-workload run measures the cycles per frame.
+The six drain cycles of the check phase are four registers ahead of the read edge (the command
+registers of the sequencer and the crossbar, and the slice's port and launch registers) and two
+after the write edge, at which ``chk_busy`` falls (the top's copy of ``chk_busy`` and the
+sequencer's state register). The 15 drain cycles of the variable phase cover the read latency, the
+crossbar registers on both sides, the variable-node unit and the write. Between frames the sequencer
+spends one cycle finishing and then waits a few cycles in idle, because the input unit takes the
+last two beats of the next frame only after the decoded frame has released its buffer. At 3,100
+cycles the block decodes about 45 Mb/s coded.
 
-At LANES = 8 the check phase would take about ``256 + D`` cycles, with D = 26 + 4 = 30 its latency
-and drain, so a frame would take ``4,122 + 10 D``, about 4,422 cycles (31.5 Mb/s). That meets the
+At LANES = 8 the check phase would take about ``256 + D`` cycles, with D = 25 + 6 = 31 its latency
+and drain, so a frame would take ``4,140 + 10 D``, about 4,450 cycles (31.3 Mb/s). That meets the
 rate but not the 20-cycle latency limit (section 7.2).
 
 The channel store is free in every cycle outside the 11 x 128 active variable-phase cycles of a
 frame, about 1,690 cycles of 3,100, while one frame needs 256 beats at most one per two core cycles.
 The output needs about 0.8 us per frame (synchronizers and 33 words at 50 MHz), well inside VP0 and
-the first check phase of the next frame (about 2.1 us), so the sequencer does not wait for the buffer
+the first check phase of the next frame (about 2.2 us), so the sequencer does not wait for the buffer
 at full rate.
 
 =========
@@ -695,8 +699,11 @@ Log-magnitude resolution           The transform domain keeps 1/16 of a log2 ste
                                    check node gives about 57. Decoding still converges in 2 to 5 iterations
                                    at 9.5 dB in the model.
 Transformed zero flags             Entry 0 of every normalized message is at least 2^15 in the transform
-                                   domain, so a missed zero flag moves an output by at most 2 in 65,536. A
-                                   stuck zero-flag bit is therefore not seen by the bench.
+                                   domain, so a missed zero flag moves an output by at most 2 in 65,536.
+                                   Only frames built for it show a missed flag. The zeroflag frames of run
+                                   test=tied have, in each slice and for every entry 1 to 15, one check
+                                   whose hard decision turns on that entry's flag, and they catch a stuck
+                                   bit in the zero test of slice 0 that the other frames miss.
 Duplicate frame after a            A framer reset between the last word of a frame and the core seeing done
 framer reset                       sends that frame a second time, with the same frame number (Interface
                                    specification, section 7).

@@ -204,22 +204,73 @@ simulation time was 12.9 s at the slice and 12.3 s at the top, and the
 tied run went from 0.26 s to 0.39 s. Without the extra bench, which is
 what binds at a release, the slice's all draw is 28 of 30 (93.3%).
 
-5. Open items
-=============
+5. The chk_busy window
+======================
 
 The slice bench also has a run test=busy_window, which checks
-``chk_busy`` against the Interface specification's window of t+2 to t+21
-exactly. It fails: the RTL drops ``chk_busy`` after t+20 and writes the
-result at the edge closing t+20, because its read-to-write latency is 18
-cycles, where the slice pipeline table of the Decoder specification
-gives 19 (read permutation and log to linear share one cycle in the
-RTL). The run is not in the sign-off list, so that the mutant check
-keeps a clean baseline, and the other slice runs accept the earlier fall.
-It is repeated by running the slice bench with ``+test=busy_window``.
+``chk_busy`` exactly against the slice port latency table of the
+Interface specification. This miss is resolved by correcting the
+specifications to the RTL. Against that table as it stood, with
+``chk_busy`` high in cycles t+2 to t+21 and the result written at the
+edge closing t+21, the run failed:
 
 .. code-block:: text
 
    BENCH FAIL: chk_busy 0 in cycle 106, expected 1 (time 775.425 ns, cycle 105)
+
+The RTL writes the result at the edge closing t+20 and drops ``chk_busy``
+after t+20. Its read-to-write latency is 18 cycles, where the slice
+pipeline table of the Decoder specification gave 19, because the read
+permutation and log to linear share one cycle in the RTL. A simulation
+of the slice with a monitor on the edge store showed the read at the
+edge closing t+2 and the write at the edge closing t+20 for every check.
+The RTL is frozen, meets the latency limit of 20 cycles and passes every
+bench run, so the specifications were wrong and were corrected to it.
+The slice pipeline table, the latency and the throughput figures of the
+Decoder specification now follow from 18 cycles (a check phase of 152
+cycles and 3,093 cycles for a frame of ten iterations, against 3,100
+measured by run test=workload), and the slice port latency table of the
+Interface specification gives a window of t+2 to t+20 and the write at
+the edge closing t+20.
+
+Both slice runs now hold ``chk_busy`` to that window exactly. The run
+busy_window also writes the row of the first command exactly 4 cycles
+ahead of it, reads one row a cycle from the cycle after ``chk_busy``
+falls, and repeats a round of random messages after a uniform one, so
+that a late write or a shifted read shows as a changed row. It is listed
+with test=ports in the extra bench of the slice, so the coverage and
+mutant checks run it. Run in the simulator on copies of the bench with
+one wrong expectation each, it failed every time:
+
+=============================  =============================================================
+Wrong expectation              First failure
+=============================  =============================================================
+``chk_busy`` to t+21           ``chk_busy 0 in cycle 105, expected 1``
+``chk_busy`` from t+3          ``chk_busy 1 in cycle 70, expected 0``
+``rd_data`` at t+3             ``result of row 32 is 1020c40820..., expected 2802412c23...``
+``rd_data`` at t+5             ``result of row 32 is 2802412c23..., expected 1020c40820...``
+random results after uniform   ``result of row 32 is 0000000000..., expected 2802412c23...``
+=============================  =============================================================
+
+Under Verilator, which the sign-off uses, the bench passes both runs and
+the copy that expects t+21 fails in the same way. A configuration whose
+extra bench is that copy fails the sign-off's coverage check (folder
+build/spec_dev/wrong_coverage):
+
+.. code-block:: text
+
+   error run: run test=busy_window of nbldpc_slice_tb does not pass: BENCH FAIL:
+   chk_busy 0 in cycle 105, expected 1 (time 768.075 ns, cycle 104)
+
+The copies and their logs are in build/spec_dev/wrong. With both runs in
+the extra bench, the lock, design, bench and coverage checks pass on both
+levels (folders build/spec_dev/bench_slice and build/spec_dev/bench_top,
+frame time 3,100 cycles), and the slice's mutant check gives the counts of
+section 4, 29 of 30 and 15 of 20, with the same survivors (folder
+build/spec_dev/mutants_slice).
+
+6. Open items
+=============
 
 The arguments of section 3 were checked by hand against the RTL and the
 mutated netlists, not by a formal tool. The extra bench does not count

@@ -36,11 +36,12 @@ lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_age
 # --------------------------------------------------------------
 
 # The slice alone, for what the top never drives: commands while the
-# slice's own reset synchronizer still holds it.
+# slice's own reset synchronizer still holds it, and the port timing of
+# the Interface specification at the limits of its rules.
 [[extra_bench]]
 top      = "nbldpc_slice_tb"
 files    = ["tb/nbldpc_slice_tb.sv"]
-plusargs = ["+test=ports"]
+plusargs = ["+test=ports", "+test=busy_window"]
 
 # --------------------------------------------------------------
 # Port budgets
