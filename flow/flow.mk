@@ -13,6 +13,76 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
         slice-clock-slew
 
 # --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+
+# Stages depend on stamps of their inputs, each holding a checksum and
+# dated by the last change of content, so that a fresh checkout beside
+# a kept build folder redoes nothing. Each level keeps its own stamps.
+GRADE_STAMPS := $(BUILD)/grade/stamps
+SLICE_STAMPS := $(BUILD)/nbldpc_slice/stamps
+TOP_STAMPS   := $(BUILD)/nbldpc_top/stamps
+
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# $(call stale_sources,STAMPS,SOURCES)
+# Prints the sources that differ from their stamps or are missing. A
+# missing stamp is written at once. It is dated 1970 where git holds
+# the source unchanged, so that a build folder from before the stamps
+# is kept, and takes the source's own date otherwise.
+stale_sources = for file in $(2); do \
+                    stamp=$(1)/$$file.md5; \
+                    if [ -f $$stamp ] || [ ! -f $$file ]; then \
+                        md5sum < $$file | cmp -s - $$stamp 2> /dev/null || echo $$file; \
+                    else \
+                        mkdir -p $$(dirname $$stamp); \
+                        md5sum < $$file > $$stamp; \
+                        if git ls-files --error-unmatch -- $$file > /dev/null 2>&1 \
+                           && git --no-optional-locks diff --quiet HEAD -- $$file 2> /dev/null; then \
+                            touch -d @0 $$stamp; \
+                        else \
+                            touch -r $$file $$stamp; \
+                        fi; \
+                    fi; \
+                done
+
+# $(call content,STAMPS,FILES)
+# Names the stamps of FILES, sources or build products, and hands each
+# stale source stamp to the rule below.
+content = $(foreach file,$(shell $(call stale_sources,$(1),$(filter-out $(BUILD)/%,$(2)))),$(eval $(1)/$(file).md5: FORCE)) \
+          $(foreach file,$(2),$(1)/$(patsubst $(BUILD)/%,build/%,$(file)).md5)
+
+# Stale source stamps
+$(BUILD)/%.md5:
+	md5sum < $(lastword $(subst /stamps/, ,$*)) > $@
+
+# $(call product_stamps,STAMPS,FILES,PRODUCER)
+# The stamp of a build product is checked after the rule of PRODUCER,
+# the product itself by default, and a file of its own marks the check,
+# so that the stamp keeps the date of the last change. A stamp missing
+# beside an existing product is written at once with the producer's
+# date, as make alone would judge it.
+product_stamps = $(foreach file,$(2),\
+                     $(call product_stamp,$(1)/$(patsubst $(BUILD)/%,build/%,$(file)),$(file),$(or $(3),$(file))))
+
+product_stamp = $(shell if [ -f $(2) ] && [ ! -f $(1).md5 ]; then \
+                            mkdir -p $(dir $(1)); md5sum < $(2) > $(1).md5; touch -r $(3) $(1).md5; touch $(1).checked; \
+                        fi)$(eval $(call product_stamp_rules,$(1),$(2),$(3)))
+
+# The check starts with + so that make -n runs it as well, and the
+# stamp's recipe is a bare + so that make reads the stamp's date again
+# after it. Under make -n, a target whose recipe is not run counts as
+# changed, and every stage after it would be listed.
+define product_stamp_rules
+$(1).md5: $(1).checked
+	+
+$(1).checked: $(3)
+	+@$$(if $$(DRY_RUN),test -f $(2) || exit 0;) mkdir -p $$(@D); \
+	md5sum < $(2) | cmp -s - $(1).md5 || md5sum < $(2) > $(1).md5; \
+	touch $$@
+endef
+
+# --------------------------------------------------------------
 # Grade
 # --------------------------------------------------------------
 
@@ -25,7 +95,7 @@ GRADE_FILES       := $(AGED_CELLS) $(AGED_EDGE_SRAM) $(AGED_CHANNEL_SRAM) $(CLOC
 
 grade: $(GRADE_FILES)
 
-$(GRADE_FILES) &: grade/grade.py
+$(GRADE_FILES) &: $(call content,$(GRADE_STAMPS),grade/grade.py)
 	python3 grade/grade.py --out $(GRADE_DIR)
 
 # --------------------------------------------------------------
@@ -42,7 +112,10 @@ SLICE_NETLIST := $(SLICE_BUILD)/synth/synth.v
 
 slice-synth: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): designs/nbldpc_slice.json $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_EDGE_SRAM)
+$(call product_stamps,$(SLICE_STAMPS),$(GRADE_FILES))
+
+$(SLICE_NETLIST): $(call content,$(SLICE_STAMPS),designs/nbldpc_slice.json $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl \
+                                                 $(AGED_CELLS) $(AGED_EDGE_SRAM))
 	mkdir -p $(@D)
 	$(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
 
@@ -71,7 +144,8 @@ slice-place: $(SLICE_PLACED)
 
 # The netlist comes from the project's own synthesis, so the stock flow
 # starts at its step 1_synth.
-$(SLICE_PLACED): $(SLICE_NETLIST) $(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/nbldpc_slice.mk $(SLICE_HOOKS)
+$(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) \
+                                                   flow/nbldpc_slice.mk $(SLICE_HOOKS))
 	rm -rf $(SLICE_LAYOUT)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
@@ -142,17 +216,18 @@ slice_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(SLICE_FLOW_SDC
 
 slice-cts: $(SLICE_CTS_DB)
 
-$(SLICE_CTS_DB): $(SLICE_PLACED) $(SLICE_FLOW_SDC) flow/cts_repair.tcl flow/slice_report.tcl
+$(SLICE_CTS_DB): $(SLICE_PLACED) $(call content,$(SLICE_STAMPS),$(SLICE_FLOW_SDC) flow/cts_repair.tcl flow/slice_report.tcl)
 	$(SLICE_FLOW) do-cts
 	$(call slice_report,$@,cts)
 
 slice-grt: $(SLICE_GRT_DB)
 
-$(SLICE_GRT_DB): $(SLICE_CTS_DB) flow/route_global.tcl flow/slice_clock_trunks.tcl tools/route_clock_layers.tcl
+$(SLICE_GRT_DB): $(SLICE_CTS_DB) $(call content,$(SLICE_STAMPS),flow/route_global.tcl flow/slice_clock_trunks.tcl \
+                                                   tools/route_clock_layers.tcl)
 	$(SLICE_FLOW) do-5_1_grt
 	$(call slice_report,$@,grt)
 
-$(SLICE_ROUTE_DB): $(SLICE_GRT_DB) flow/clock_landing.tcl tools/clock_landing_check.tcl
+$(SLICE_ROUTE_DB): $(SLICE_GRT_DB) $(call content,$(SLICE_STAMPS),flow/clock_landing.tcl tools/clock_landing_check.tcl)
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_FINAL_DB): $(SLICE_ROUTE_DB)
@@ -160,7 +235,7 @@ $(SLICE_FINAL_DB): $(SLICE_ROUTE_DB)
 
 slice-route: $(SLICE_FINAL_DEF)
 
-$(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) flow/route_clock_check.tcl flow/slice_report.tcl
+$(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) $(call content,$(SLICE_STAMPS),flow/route_clock_check.tcl flow/slice_report.tcl)
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_final_def.log)
 	$(call slice_report,$<,final)
 	# A trunk net off its rule is a finding of the clock-layer report,
@@ -199,8 +274,8 @@ slice-views: $(SLICE_VIEW_LEF)
 # The netlists and parasitics come from the final database. Each mode's
 # stand-alone SDC is resolved on it at the aged slow corner, and every
 # corner's timing view is written from the functional one.
-$(SLICE_VIEW_LEF): $(SLICE_FINAL_DB) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
-                   flow/views_slice.tcl
+$(SLICE_VIEW_LEF): $(SLICE_FINAL_DB) $(call content,$(SLICE_STAMPS),$(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/handoff_netlist.tcl \
+                                                     flow/handoff_sdc.tcl flow/views_slice.tcl)
 	rm -f $(SLICE_VIEW_FILES) $@.part
 	mkdir -p $(SLICE_VIEWS)
 	LAYOUT_DB=$(SLICE_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(SLICE_VIEWS) \
@@ -258,3 +333,6 @@ slice-clock-slew: $(SLICE_VIEW_LEF)
 	        tail -2 $(SLICE_BUILD)/clock_slew_$${corner}_$$mode.log; \
 	    done; \
 	done
+
+# Stale source stamps depend on this.
+FORCE:

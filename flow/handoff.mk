@@ -91,12 +91,12 @@ endef
 
 slice-handoff: $(SLICE_HANDOFF_CHECK)/summary.txt
 
-$(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(HANDOFF_SCRIPTS)
+$(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(call content,$(SLICE_STAMPS),$(HANDOFF_SCRIPTS))
 	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS))
 
 top-handoff: $(TOP_HANDOFF_CHECK)/summary.txt
 
-$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(HANDOFF_SCRIPTS)
+$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS))
 	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS))
 
 # --------------------------------------------------------------

@@ -34,9 +34,18 @@ SLICE_FAST_LIB := $(SLICE_VIEWS)/nbldpc_slice_fast_1p32V_m40C.lib
 $(SLICE_LIB) $(SLICE_FAST_LIB): $(SLICE_VIEW_LEF) ;
 endif
 
+# The top reads the grade files and the slice's views and GDS by their
+# stamps, so a slice rebuilt to the same views leaves the top as it is.
+# The slice's Liberty views come from the rule of its LEF, so their
+# stamps are checked after that rule.
+SLICE_TIMING_VIEWS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/nbldpc_slice_$(corner).lib)
+
+$(call product_stamps,$(TOP_STAMPS),$(GRADE_FILES) $(SLICE_FINAL_GDS) $(SLICE_STANDIN_LEF) $(SLICE_STANDIN_LIB))
+$(call product_stamps,$(TOP_STAMPS),$(SLICE_VIEW_LEF) $(SLICE_TIMING_VIEWS),$(SLICE_VIEW_LEF))
+
 top-standin: $(SLICE_STANDIN_LEF)
 
-$(SLICE_STANDIN_LEF) $(SLICE_STANDIN_LIB) &: flow/top_slice_standin.tcl rtl/nbldpc_slice.sv
+$(SLICE_STANDIN_LEF) $(SLICE_STANDIN_LIB) &: $(call content,$(TOP_STAMPS),flow/top_slice_standin.tcl rtl/nbldpc_slice.sv)
 	mkdir -p $(@D)
 	tclsh flow/top_slice_standin.tcl rtl/nbldpc_slice.sv $(SLICE_STANDIN_SIZE) 7.35 \
 	    $(SLICE_STANDIN_LEF) $(SLICE_STANDIN_LIB)
@@ -61,7 +70,8 @@ TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB)
+$(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
+                                             $(SLICE_LIB))
 	mkdir -p $(@D)
 	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_RTL))
 
@@ -92,8 +102,8 @@ top-place: $(TOP_PLACED)
 # The netlist comes from the project's own synthesis, so the stock flow
 # starts at its step 1_synth, and the placement is taken after the
 # flow's timing repair of the placed design.
-$(TOP_PLACED): $(TOP_NETLIST) $(GRADE_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB) \
-               flow/nbldpc_top.mk $(TOP_HOOKS)
+$(TOP_PLACED): $(TOP_NETLIST) $(call content,$(TOP_STAMPS),$(GRADE_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_LEF) \
+                                               $(SLICE_LIB) $(SLICE_FAST_LIB) flow/nbldpc_top.mk $(TOP_HOOKS))
 	rm -rf $(TOP_LAYOUT)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -158,19 +168,19 @@ top_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
 
 top-cts: $(TOP_CTS_DB)
 
-$(TOP_CTS_DB): $(TOP_PLACED) $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) flow/nbldpc_top.mk flow/top_scan_in_delay.tcl flow/top_cts_repair.tcl \
-               flow/top_report.tcl
+$(TOP_CTS_DB): $(TOP_PLACED) $(call content,$(TOP_STAMPS),$(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) flow/nbldpc_top.mk \
+                                              flow/top_scan_in_delay.tcl flow/top_cts_repair.tcl flow/top_report.tcl)
 	$(TOP_FLOW) do-cts
 	$(call top_report,$@,cts)
 
 top-grt: $(TOP_GRT_DB)
 
-$(TOP_GRT_DB): $(TOP_CTS_DB) flow/top_route_global.tcl flow/top_slice_antennas.tcl flow/slice_clock_trunks.tcl \
-               tools/top_route_clock_layers.tcl
+$(TOP_GRT_DB): $(TOP_CTS_DB) $(call content,$(TOP_STAMPS),flow/top_route_global.tcl flow/top_slice_antennas.tcl \
+                                              flow/slice_clock_trunks.tcl tools/top_route_clock_layers.tcl)
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,$@,grt)
 
-$(TOP_ROUTE_DB): $(TOP_GRT_DB) flow/clock_landing.tcl tools/clock_landing_check.tcl
+$(TOP_ROUTE_DB): $(TOP_GRT_DB) $(call content,$(TOP_STAMPS),flow/clock_landing.tcl tools/clock_landing_check.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_FINAL_DB): $(TOP_ROUTE_DB)
@@ -197,8 +207,9 @@ top-eco: $(TOP_ECO_FINAL_DB)
 
 # The clock check of the routed database lists the trunk nets off their
 # rule, which the ECO routes again. Its verdict is read after the ECO.
-$(TOP_ECO_DB): $(TOP_FINAL_DB) flow/top_eco.tcl tools/top_eco_clock_layers.tcl flow/top_clock_check.tcl \
-               flow/clock_landing.tcl flow/clock_landing_stage.tcl tools/clock_landing_check.tcl
+$(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl tools/top_eco_clock_layers.tcl \
+                                                flow/top_clock_check.tcl flow/clock_landing.tcl \
+                                                flow/clock_landing_stage.tcl tools/clock_landing_check.tcl)
 	mkdir -p $(@D) $(TOP_BUILD)/reports/eco
 	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/routed \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check_routed.log)
@@ -223,7 +234,7 @@ $(TOP_ECO_FINAL_DB): $(TOP_ECO_DB)
 
 top-route: $(TOP_FINAL_DEF)
 
-$(TOP_FINAL_DEF): $(TOP_ECO_FINAL_DB) flow/top_clock_check.tcl flow/top_report.tcl
+$(TOP_FINAL_DEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_clock_check.tcl flow/top_report.tcl)
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(TOP_BUILD)/write_final_def.log)
 	$(call top_report,$<,final)
 	# A trunk net off its rule is a finding of the clock-layer report,
@@ -239,7 +250,7 @@ top-gds: $(TOP_FINAL_GDS)
 # The stock merge streams the final DEF from its own folder, where the
 # technology file finds its LEFs. The slices' and SRAMs' GDS come in as
 # additional GDS.
-$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(SLICE_FINAL_GDS)
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(call content,$(TOP_STAMPS),$(SLICE_FINAL_GDS))
 	$(TOP_ECO_FLOW) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
@@ -296,8 +307,9 @@ top-views: $(TOP_VIEW_LEF)
 # netlists and parasitics from the database itself, each mode's
 # stand-alone SDC resolved on it at the aged slow corner, and every
 # corner's timing view from the functional one.
-$(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) flow/handoff_netlist.tcl \
-                 flow/handoff_sdc.tcl flow/views_top.tcl
+$(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
+                                                    $(SLICE_TIMING_VIEWS) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
+                                                    flow/views_top.tcl)
 	rm -f $(TOP_VIEW_FILES) $@.part
 	mkdir -p $(TOP_VIEWS)
 	LAYOUT_DB=$(TOP_ECO_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
