@@ -37,7 +37,7 @@ write_netlist = mkdir -p $(dir $(2)); \
 SLICE_PLACED_DB      := $(SLICE_RESULTS)/3_place.odb
 SLICE_PLACED_NETLIST := $(CHECKS)/nbldpc_slice/placed.v
 
-$(SLICE_PLACED_NETLIST): $(SLICE_PLACED) scripts/write_netlist.tcl
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED) $(call content,$(SLICE_STAMPS),scripts/write_netlist.tcl)
 	test -f $(SLICE_PLACED_DB) || { echo "FAIL placed netlist: $(SLICE_PLACED_DB) is missing"; exit 1; }
 	$(call write_netlist,$(SLICE_PLACED_DB),$@)
 
@@ -129,7 +129,7 @@ scan-sim-fails: slice-scan-sim
 # passes through it.
 TOP_PLACED_NETLIST := $(CHECKS)/nbldpc_top/placed.v
 
-$(TOP_PLACED_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
+$(TOP_PLACED_NETLIST): $(TOP_PLACED) $(call content,$(TOP_STAMPS),scripts/write_netlist.tcl)
 	test -f $(TOP_PLACED_DB) || { echo "FAIL placed netlist: $(TOP_PLACED_DB) is missing"; exit 1; }
 	$(call write_netlist,$(TOP_PLACED_DB),$@)
 
