@@ -93,6 +93,7 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/top_scan_in_delay.tcl
 export TOP_SCAN_IN_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top_cts_repair.tcl
+export TOP_SLICE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export TOP_TIMING_SDC         = $(PROJECT_ROOT)/constraints/nbldpc_top.flow.sdc
 export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/nbldpc_top.shift.sdc
 

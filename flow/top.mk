@@ -85,7 +85,7 @@ TOP_PLACED    := $(TOP_BUILD)/placed.def
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_LATE      := flow/top_check_floorplan.tcl flow/top_cts_repair.tcl flow/top_report.tcl flow/top_route_global.tcl \
                  flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl \
-                 flow/top_eco.tcl flow/top_scan_in_delay.tcl
+                 flow/top_eco.tcl flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl
 TOP_HOOKS     := $(filter-out $(TOP_LATE),$(wildcard flow/top_*.tcl)) flow/top_pins.order \
                  flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl
 
@@ -169,7 +169,8 @@ top_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
 top-cts: $(TOP_CTS_DB)
 
 $(TOP_CTS_DB): $(TOP_PLACED) $(call content,$(TOP_STAMPS),$(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) flow/nbldpc_top.mk \
-                                              flow/top_scan_in_delay.tcl flow/top_cts_repair.tcl flow/top_report.tcl)
+                                              flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl flow/top_cts_repair.tcl \
+                                              flow/top_report.tcl)
 	$(TOP_FLOW) do-cts
 	$(call top_report,$@,cts)
 

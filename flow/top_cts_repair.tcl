@@ -6,6 +6,8 @@
 # now, so the constraints are read again before setup and hold repair.
 # Naming the mode func replaces the flow's default mode and its
 # constraints.
+source [file join [file dirname [info script]] top_slice_clock_delay.tcl]
+
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_TIMING_SDC)
 
