@@ -206,6 +206,9 @@ Every input is assumed to be driven by an ``sg13g2_buf_4`` (pin X), clock pins i
 output to carry a load of 20 fF. Timing is signed off at the aged slow corner (the kit's slow
 library at 1.08 V and 125 C with cell delays and transitions raised by 6%) for setup and hold, and
 at the fast corner (1.32 V, -40 C) for hold, with a 5% early and late derate on cells and nets.
+Each ``scan_in`` pin of the top's own chains feeds a delay cell (``sg13g2_dlygate4sd3_1``) placed
+beside it, so that hold at these ports is met with an ideal driver as well (+0.540 ns at the fast
+corner, run t04). The hand-off timing views are written without a driving cell.
 
 The slice ports are internal to the top. Their budget is 50% of the core period outside the slice
 (3.675 ns) in func mode, and 40% of the shift period in shift mode.
@@ -314,17 +317,17 @@ following ones concern the chip.
 * A framer reset between the last word of a frame and the core seeing done makes the block send
   that frame a second time, with the same frame number. The receiver can drop the duplicate by its
   frame number.
-* The top's timing views are written without a driving cell, and with an ideal driver they show
-  -0.074 ns of hold at ``scan_in[1]`` at the slow corner. With the specified ``sg13g2_buf_4``
-  driver the path has +0.074 ns, so the chip's timing must use its real driver on that pin.
 * Where the router reaches clock pins it narrows clock trunks to minimum width and jogs on lower
-  metal, for up to about 10 um a net, beyond the via stacks that the clock-layer rule allows. The
-  block is not signed off as a whole until this is resolved.
+  metal. A landing step after routing redraws these pieces at full width over via stacks, but 2
+  trunk nets of the slice and 1 of the top keep the router's metal at a pin (run c02), so the
+  clock-layer criterion is not met and the block is not signed off as a whole.
+* Hold at the fast corner is thin inside the block: +0.026 ns in flat timing of the top with its
+  slices (run s08).
 * The check node keeps the transform domain at 1/16 of a log2 step, so a check whose other three
   inputs are certain returns a metric of about 27 where an exact check node returns about 57.
   Decoding still converges in 2 to 5 iterations at 9.5 dB in the model.
-* A stuck zero-flag bit in a slice moves an output by at most 2 in 65,536, so the bench does not
-  see it.
+* A stuck zero-flag bit in a slice moves an output by at most 2 in 65,536. Only frames built for
+  it, such as the zeroflag frames of the bench, show it.
 
 ===============
 Hand-off files

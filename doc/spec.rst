@@ -707,10 +707,10 @@ Transformed zero flags             Entry 0 of every normalized message is at lea
 Duplicate frame after a            A framer reset between the last word of a frame and the core seeing done
 framer reset                       sends that frame a second time, with the same frame number (Interface
                                    specification, section 7).
-Hold at scan_in on the top's       Written without a driving cell, the top's timing views show -0.074 ns of
-timing views                       hold at ``scan_in[1]`` (slow corner). With the specified sg13g2_buf_4
-                                   driver the path has +0.074 ns.
 Clock pin access                   The router tapers clock trunks to minimum width and jogs on lower metal
-                                   where they reach cell pins (up to about 10 um a net), beyond the via
-                                   stacks that the clock-layer rule allows.
+                                   where they reach cell pins. A landing step after routing redraws these
+                                   pieces at full width over via stacks, but 2 trunk nets of the slice and
+                                   1 of the top keep the router's metal at a pin (runs c02, s06, s08).
+Fast-corner hold                   Hold slack at the fast corner is thin: +0.013 ns in the slice alone and
+                                   +0.026 ns in flat timing of the whole block (runs s06, s08).
 =================================  ========================================================================
