@@ -202,7 +202,9 @@ TOP_ECO_FLOW       = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 
 # Percent of the slew and load limits kept in hand, for the changes
 # between the ECO's parasitics and sign-off's extraction of the result.
-TOP_ECO_SLEW_MARGIN := 5
+# Without sign-off's parasitics the ECO extracts with the platform's
+# rules, which read the worst slews up to 9% below sign-off (run s08).
+TOP_ECO_SLEW_MARGIN := 12
 
 top-eco: $(TOP_ECO_FINAL_DB)
 
