@@ -24,3 +24,11 @@ s03,nbldpc_top,sign-off FAIL (slew),,,,,0,,,s03_top_signoff.rst
 s04,nbldpc_top,sign-off PASS,0.495,0.00,0.011,,0,607666,22.0,s03_top_signoff.rst
 s05,both,make signoff from clean: both PASS; clock-layer reports FAIL,0.253,0.00,0.011,,0,,,s05_make_signoff.rst
 c01,nbldpc_slice,clock pin-access trials (scratch),,,,,0,,,c01_clock_access.rst
+m01,both,mutant survivors answered (bench),,,,,,,,m01_mutants.rst
+h01,both,hand-off views read back: all PASS,,,,,0,,,h01_handoff.rst
+t04,nbldpc_top,routed before ECO (layout groups PASS),0.549,0.00,0.050,,0,,,t04_top_slew_scan_hold.rst
+c02,both,clock landing step: slice 2 of 259 and top 1 of 504 nets off the rule,,,,,0,,,c02_clock_landing.rst
+s06,nbldpc_slice,sign-off PASS,0.272,0.00,0.013,,0,595599,,s06_signoff.rst
+s07,nbldpc_top,sign-off PASS (skew check failed after it),0.313,0.00,0.041,,0,616180,,s06_signoff.rst
+s08,nbldpc_top,sign-off FAIL (slew; lvs of a restreamed slice GDS),,,,,,,,s06_signoff.rst
+s09,nbldpc_top,parasitics slack IR power PASS,0.319,0.00,0.053,,,,,s06_signoff.rst
