@@ -32,3 +32,5 @@ s06,nbldpc_slice,sign-off PASS,0.272,0.00,0.013,,0,595599,,s06_signoff.rst
 s07,nbldpc_top,sign-off PASS (skew check failed after it),0.313,0.00,0.041,,0,616180,,s06_signoff.rst
 s08,nbldpc_top,sign-off FAIL (slew; lvs of a restreamed slice GDS),,,,,,,,s06_signoff.rst
 s09,nbldpc_top,parasitics slack IR power PASS,0.319,0.00,0.053,,,,,s06_signoff.rst
+s10,nbldpc_slice,sign-off PASS (release build of 1852df3),0.272,0.00,0.013,,0,595599,,s10_release.rst
+s11,nbldpc_top,sign-off PASS (release build of 1852df3),0.319,0.00,0.053,,0,617611,,s10_release.rst

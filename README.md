@@ -8,7 +8,7 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-This README gives the figures of the runs on the final layouts. Release 1.0 is being built from a clean checkout; its run is recorded in runs/.
+**Release 1.0** is commit 1852df3, built and signed off from a clean checkout by `make signoff` and `make handoff` (runs s10 and s11, record runs/s10_release.rst). The commits after it change only this README, run records and generated documents.
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
@@ -19,7 +19,7 @@ failing test.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Slice figures come from the whole sign-off run s06 and top figures from run s09 (parasitics, slack, IR and power of the final top), with the rows marked "own" from the project's own scripts on those layouts. The runs are recorded in runs/.
+The table gives each target with the figure measured at each level. Every figure comes from the release build of commit 1852df3: the whole sign-off runs s10 (slice) and s11 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -29,32 +29,41 @@ The table gives each target with the figure measured at each level. Slice figure
 | Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.290 ns from the mean (aged slow corner) | own, clock-skew |
 | Clock-tree pin slew, slow corner | <= 0.5 ns | 0.279 ns | 0.439 ns | own, clock-slew |
 | Clock nets above the leaves on their layers at double width | no exception | open: 2 of 259 nets keep router metal at a pin (12.1 um narrow, 4.6 um off the layers) | open: 1 of 504 nets (0.7 um off the layers) | own, clock-layers |
-| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.083% | 0.537% | sign-off; own ir-sum: 0.591% summed |
+| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.083% | 0.581% | sign-off; own ir-sum: 0.635% summed |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | Utilization, placed cells over core less macros | 46% | 46.1% placed | n/a | own, floorplan |
 | Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
 | Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
 | Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,141 own | sign-off |
-| Cells, placed (estimate about 83,000 in all) | | 36,994 | to come from the release run own; to come from the release run in all | sign-off |
+| Cells, placed (estimate about 83,000 in all) | | 36,994 | 31,891 own; 179,867 in all | sign-off |
 | Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 6 x 957 | own, scan simulation |
 | Sustained rate at ten iterations | >= 30 Mb/s | n/a | 44.9 Mb/s (3,100 cycles a frame) | bench run test=workload |
-| Power on the workload | | 38.7 mW | to come from the release run | sign-off |
+| Power on the workload | | 38.7 mW | 198.0 mW (159.1 mW of it in the SRAMs) | sign-off |
 
-The placed count includes the clock tree, buffers, repair and tie cells, and leaves out fill, taps
-and macros. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
+The placed count is sign-off's count of placed standard cells without fill, decap, tap cells and
+macros, so it includes the clock tree, repair buffers and tie cells; the top's own 31,891 and four
+slices of 36,994 make 179,867, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
 specification gives the breakdown (section 1) and why the lane count stays.
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: both levels end SIGNOFF PASS (slice s06; top in the release run) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s10, s11) |
 | 2. Every clock net above the leaf level on its permitted layers at double width, no exception | not met: 2 of 259 slice nets and 1 of 504 top nets keep router metal at a pin (runs c01, c02) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-The design is **not signed off** as a whole, because exit criterion 2 is not met.
+Both levels end SIGNOFF PASS in the release build, and every own check passes except the two
+clock-layer reports: flat timing of the top with its slices in both modes at three corners, IR drop
+summed over the levels, clock skew across the boundary, clock slew, floorplan targets, scan shift of
+all 30 chains on the final netlists and the four-state reset check. `make handoff` built and read
+back every view of both levels. The design is **not signed off** as a whole, because exit criterion
+2 is not met: after three recorded attempts (runs c01, c02), 2 trunk nets of the slice and 1 of the
+top keep the router's metal at a pin, where a full-width landing collides with a signal net that
+cannot leave its pin, a notch of the same trunk or an SRAM's obstruction. The release runs with
+`--release` print what stays open (runs s12, s13).
 
 Every open item stands in signoff/pending with its figure and cause.
 
