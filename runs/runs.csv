@@ -34,3 +34,5 @@ s08,nbldpc_top,sign-off FAIL (slew; lvs of a restreamed slice GDS),,,,,,,,s06_si
 s09,nbldpc_top,parasitics slack IR power PASS,0.319,0.00,0.053,,,,,s06_signoff.rst
 s10,nbldpc_slice,sign-off PASS (release build of 1852df3),0.272,0.00,0.013,,0,595599,,s10_release.rst
 s11,nbldpc_top,sign-off PASS (release build of 1852df3),0.319,0.00,0.053,,0,617611,,s10_release.rst
+s12,nbldpc_slice,sign-off PASS (--release on the release build),0.272,0.00,0.013,,0,595599,,s10_release.rst
+s13,nbldpc_top,sign-off PASS (--release on the release build),0.319,0.00,0.053,,0,617611,,s10_release.rst

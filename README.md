@@ -8,7 +8,7 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.0** is commit 1852df3, built and signed off from a clean checkout by `make signoff` and `make handoff` (runs s10 and s11, record runs/s10_release.rst). The commits after it change only this README, run records and generated documents.
+**Release 1.0** is commit 1852df3, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s10 and s11 and the release runs s12 and s13 (record runs/s10_release.rst). It is not signed off as a whole, because exit criterion 2 is open. The commits after it change only documents, run records and the default run names of the integration figures.
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
