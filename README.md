@@ -58,7 +58,10 @@ specification gives the breakdown (section 1) and why the lane count stays.
 Both levels end SIGNOFF PASS in the release build, and every own check passes except the two
 clock-layer reports: flat timing of the top with its slices in both modes at three corners, IR drop
 summed over the levels, clock skew across the boundary, clock slew, floorplan targets, scan shift of
-all 30 chains on the final netlists and the four-state reset check. `make handoff` built and read
+all 30 chains on the final netlists and the four-state reset check. In that run the comparison of
+this table with the reports also failed, on the top's IR drop, which the README of 1852df3 took
+from a run without workload activity; the table now gives the release figure and the comparison
+passes (runs/s10_release.rst). `make handoff` built and read
 back every view of both levels. The design is **not signed off** as a whole, because exit criterion
 2 is not met: after three recorded attempts (runs c01, c02), 2 trunk nets of the slice and 1 of the
 top keep the router's metal at a pin, where a full-width landing collides with a signal net that
