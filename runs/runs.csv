@@ -36,3 +36,4 @@ s10,nbldpc_slice,sign-off PASS (release build of 1852df3),0.272,0.00,0.013,,0,59
 s11,nbldpc_top,sign-off PASS (release build of 1852df3),0.319,0.00,0.053,,0,617611,,s10_release.rst
 s12,nbldpc_slice,sign-off PASS (--release on the release build),0.272,0.00,0.013,,0,595599,,s10_release.rst
 s13,nbldpc_top,sign-off PASS (--release on the release build),0.319,0.00,0.053,,0,617611,,s10_release.rst
+s14,nbldpc_top,sign-off PASS (--record on the release build),0.319,0.00,0.053,,0,617611,,s10_release.rst
