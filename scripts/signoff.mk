@@ -5,7 +5,7 @@
 # Included after flow/top.mk and tools/checks.mk, whose paths, corner
 # libraries and tool macros it uses.
 
-.PHONY: flat-timing flat-timing-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
+.PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
         slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures signoff
 
 OWN_CHECKS    := build/own_checks
@@ -73,6 +73,31 @@ flat-timing-fails: scripts/flat_timing.tcl tests/cases/flat_timing_short_period/
 	grep -h '^FAIL flat timing' $(OWN_CHECKS)/flat_fails/run.log
 	awk '{ exit !($$2 < -1.0) }' $(OWN_CHECKS)/flat_fails/summary.txt
 	@echo "PASS flat-timing-fails: the cut period was found"
+
+# The slice SPEF at the slow corner with its chk_busy port net cut must
+# leave that net unstitched in every slice and fail. The net is cut once
+# by dropping it and once by renaming its port node, which keeps its
+# wire and capacitance but parts it from the slice pin.
+FLAT_CUT_DIR  := $(OWN_CHECKS)/flat_annotation_fails
+FLAT_CUT_PINS := $(foreach slice,$(SLICE_INSTANCES),$(slice)/chk_busy)
+
+# $(call flat_cut,CUT)
+flat_cut = awk -v ports=chk_busy -v cut=$(1) -f tests/cases/flat_annotation_port_net/cut_port_net.awk \
+               $(FLAT_SLICE_SPEF)/aged_slow_1p08V_125C.spef > $(FLAT_CUT_DIR)/$(1).spef || exit 1; \
+           if $(call flat_environment,aged_slow_1p08V_125C,func,constraints/nbldpc_top.func.sdc,$(FLAT_CUT_DIR)/$(1)) \
+               SLICE_SPEF=$(FLAT_CUT_DIR)/$(1).spef \
+               $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_CUT_DIR)/$(1).log 2>&1; then \
+               echo "FAIL flat-annotation-fails: the $(1) cut passed"; exit 1; \
+           fi; \
+           grep -h '^FAIL flat timing.*, $(words $(SLICE_INSTANCES)) of [0-9]* boundary nets unstitched' $(FLAT_CUT_DIR)/$(1).log || exit 1; \
+           test "$$(echo $$(awk -F '\t' '$$NF == "no" { print $$2 }' $(FLAT_CUT_DIR)/$(1)/boundary_nets.tsv | sort))" = "$(FLAT_CUT_PINS)" || exit 1
+
+flat-annotation-fails: scripts/flat_timing.tcl tests/cases/flat_annotation_port_net/cut_port_net.awk
+	rm -rf $(FLAT_CUT_DIR)
+	mkdir -p $(FLAT_CUT_DIR)
+	$(call flat_cut,net)
+	$(call flat_cut,node)
+	@echo "PASS flat-annotation-fails: the cut port net was found in every slice"
 
 # --------------------------------------------------------------
 # Clock latency and skew across the boundary
