@@ -18,6 +18,12 @@
 # A wire is handled as a list of items: {seg LAYER RULE X1 Y1 X2 Y2},
 # {via LAYER RULE VIA X Y} and {rect LAYER RULE X Y DX1 DY1 DX2 DY2}.
 
+# The decoder's operations by name
+set ::wire_ops [dict create]
+foreach name {PATH POINT TECH_VIA RECT RULE END_DECODE} {
+  dict set ::wire_ops [set ::odb::dbWireDecoder_$name] $name
+}
+
 proc decode {net} {
   set items {}
   set decoder [odb::dbWireDecoder]
@@ -25,23 +31,23 @@ proc decode {net} {
   set layer ""; set rule NULL; set last ""
   while {1} {
     set op [$decoder next]
-    switch $op {
-      12 { break }
-      0 { set layer [$decoder getLayer]; set rule NULL; set last "" }
-      11 { set rule [$decoder getRule] }
-      4 {
+    if {![dict exists $::wire_ops $op]} { error "unexpected wire op $op on [$net getName]" }
+    switch [dict get $::wire_ops $op] {
+      END_DECODE { break }
+      PATH { set layer [$decoder getLayer]; set rule NULL; set last "" }
+      RULE { set rule [$decoder getRule] }
+      POINT {
         set pt [$decoder getPoint]
         if {$last ne ""} { lappend items [list seg $layer $rule {*}$last {*}$pt] }
         set last $pt
       }
-      7 {
+      TECH_VIA {
         set via [$decoder getTechVia]
         lappend items [list via $layer $rule $via {*}$last]
         set layer [$via getTopLayer]
         set rule NULL
       }
-      8 { lappend items [list rect $layer $rule {*}$last {*}[$decoder getRect]] }
-      default { error "unexpected wire op $op on [$net getName]" }
+      RECT { lappend items [list rect $layer $rule {*}$last {*}[$decoder getRect]] }
     }
   }
   return $items
@@ -345,8 +351,84 @@ proc land_net {net allowed} {
     }
     lappend out $item
   }
-  encode $net [drop_loose_patches [merge_segments [trim_ends [merge_segments $out] $moved]]]
+  set items [clear_macros [merge_segments [trim_ends [merge_segments $out] $moved]]]
+  encode $net [drop_loose_patches [merge_segments $items]]
   return $stats
+}
+
+# A wire at the rule's width that passes a macro closer than the rule's
+# spacing moves away from it, where no via sits at its ends, and the
+# wires that meet its ends follow. The router draws such a wire at
+# minimum width along a macro's edge.
+proc clear_macros {items} {
+  if {![info exists ::landing_macros]} {
+    set ::landing_macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::landing_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set moves {}
+  set count [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $items $i] kind layer rule x1 y1 x2 y2
+    if {$kind ne "seg" || $rule eq "NULL"} continue
+    set half [expr {[$rule getWidth] / 2}]
+    set space [expr {max([$rule getSpacing], [$layer getSpacing])}]
+    set shift 0
+    foreach macro $::landing_macros {
+      lassign $macro xa ya xb yb
+      if {$y1 == $y2} {
+        if {$xb <= min($x1,$x2) - $half - $space || $xa >= max($x1,$x2) + $half + $space} continue
+        if {$y1 >= $yb && $y1 - $half - $yb < $space} {
+          set shift [snap [expr {$space - ($y1 - $half - $yb) + 4}]]
+        } elseif {$y1 <= $ya && $ya - $y1 - $half < $space} {
+          set shift [expr {-[snap [expr {$space - ($ya - $y1 - $half) + 4}]]}]
+        }
+      } elseif {$x1 == $x2} {
+        if {$yb <= min($y1,$y2) - $half - $space || $ya >= max($y1,$y2) + $half + $space} continue
+        if {$x1 >= $xb && $x1 - $half - $xb < $space} {
+          set shift [snap [expr {$space - ($x1 - $half - $xb) + 4}]]
+        } elseif {$x1 <= $xa && $xa - $x1 - $half < $space} {
+          set shift [expr {-[snap [expr {$space - ($xa - $x1 - $half) + 4}]]}]
+        }
+      }
+      if {$shift} break
+    }
+    if {!$shift} continue
+    set blocked 0
+    foreach other $items {
+      if {[lindex $other 0] eq "via" && ("[lrange $other 4 5]" eq "$x1 $y1" || "[lrange $other 4 5]" eq "$x2 $y2")} {
+        set via [lindex $other 3]
+        if {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer} { set blocked 1; break }
+      }
+    }
+    if {$blocked} continue
+    if {$y1 == $y2} {
+      set moved [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+    } else {
+      set moved [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+    }
+    lset items $i [list seg $layer $rule {*}$moved]
+    lappend moves $i $layer "$x1 $y1" [lrange $moved 0 1] "$x2 $y2" [lrange $moved 2 3]
+  }
+  foreach {index layer from1 to1 from2 to2} $moves {
+    for {set j 0} {$j < $count} {incr j} {
+      if {$j == $index} continue
+      set other [lindex $items $j]
+      if {[lindex $other 0] ne "seg" || [lindex $other 1] ne $layer} continue
+      foreach end {0 1} {
+        set point [lrange $other [expr {3 + 2 * $end}] [expr {4 + 2 * $end}]]
+        foreach {from to} [list $from1 $to1 $from2 $to2] {
+          if {$point eq $from} { set other [lreplace $other [expr {3 + 2 * $end}] [expr {4 + 2 * $end}] {*}$to] }
+        }
+      }
+      lset items $j $other
+    }
+  }
+  return $items
 }
 
 # --------------------------------------------------------------
@@ -430,6 +512,128 @@ proc mirror_in_place {inst} {
 }
 
 # --------------------------------------------------------------
+# Clock cells moved to free landings
+# --------------------------------------------------------------
+
+# The clock cell, not a macro, with a pin of one of the named trunks
+# within 0.5 um of a fault box, if there is one.
+proc clock_cell_at_fault {names box trunk_names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    foreach name $names {
+        if {$name ni $trunk_names} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - $dbu / 2 <= $x1 * $dbu && [$pin xMax] + $dbu / 2 >= $x0 * $dbu
+                    && [$pin yMin] - $dbu / 2 <= $y1 * $dbu && [$pin yMax] + $dbu / 2 >= $y0 * $dbu} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+# Moves a cell to the nearest row position within reach, 1 um or more
+# from those it has held, that leaves the given number of free sites on
+# either side and keeps the gap from every macro. Returns the distance
+# moved in microns, or an empty string where no position is free.
+proc move_to_free_landing {inst pad gap reach held} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [expr {[$box xMax] - $x0}]
+    set height [expr {[$box yMax] - $y0}]
+    set reach [expr {round($reach * $dbu)}]
+    set gap [expr {round($gap * $dbu)}]
+
+    # obstacles near the cell
+    set obstacles {}
+    set fillers {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set b [$other getBBox]
+        if {[[$other getMaster] getType] eq "CORE_SPACER"} {
+            lappend fillers $other
+            continue
+        }
+        set margin [expr {[[$other getMaster] isBlock] ? $gap : 0}]
+        if {[$b xMax] + $margin < $x0 - $reach - $width || [$b xMin] - $margin > $x0 + $reach + 2 * $width
+                || [$b yMax] + $margin < $y0 - $reach - $height || [$b yMin] - $margin > $y0 + $reach + 2 * $height} continue
+        lappend obstacles [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
+                                [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}] $margin]
+    }
+
+    set best ""
+    foreach row [$block getRows] {
+        set rb [$row getBBox]
+        set ry [$rb yMin]
+        if {abs($ry - $y0) > $reach || [$rb yMax] - $ry != $height} continue
+        set site [expr {[[$row getSite] getWidth]}]
+        set free [expr {$pad * $site}]
+        set blocked {}
+        foreach obstacle $obstacles {
+            lassign $obstacle a b c d margin
+            if {$d <= $ry || $b >= [$rb yMax]} continue
+            set extra [expr {$margin ? 0 : $free}]
+            lappend blocked [list [expr {$a - $extra}] [expr {$c + $extra}]]
+        }
+        set origin [lindex [$row getOrigin] 0]
+        set first [expr {max(0, int(ceil(double($x0 - $reach - $origin) / $site)))}]
+        set last [expr {min([$row getSiteCount] - $width / $site, int(floor(double($x0 + $reach - $origin) / $site)))}]
+        for {set k $first} {$k <= $last} {incr k} {
+            set x [expr {$origin + $k * $site}]
+            set near_held 0
+            foreach place $held {
+                if {[llength $place] == 2 && [lindex $place 1] == $ry && abs([lindex $place 0] - $x) < $dbu} {
+                    set near_held 1
+                    break
+                }
+            }
+            if {$near_held} continue
+            set distance [expr {abs($x - $x0) + abs($ry - $y0)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} continue
+            if {$x - $free < [$rb xMin] || $x + $width + $free > [$rb xMax]} continue
+            set clear 1
+            foreach span $blocked {
+                if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set clear 0; break }
+            }
+            if {$clear} { set best [list $distance $x $ry [$row getOrient]] }
+        }
+    }
+    if {$best eq ""} { return "" }
+
+    lassign $best distance x y orient
+    # Each move after the first also turns the cell about its vertical
+    # axis, which swaps the sides of its input and output pins.
+    set mirrored [expr {[$inst getOrient] in {MY R180}}]
+    if {[llength $held] > 1} {
+        set mirrored [expr {!$mirrored}]
+    }
+    set orients [dict create R0 {R0 MY} MX {MX R180}]
+    $inst setOrient [lindex [dict get $orients $orient] $mirrored]
+    set after [$inst getBBox]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $x - [$after xMin]}] [expr {$ly + $y - [$after yMin]}]
+
+    # Fill cells under the new place go, and the rows are filled again
+    # after the rounds.
+    set box [$inst getBBox]
+    foreach filler $fillers {
+        set b [$filler getBBox]
+        if {[$b xMin] < [$box xMax] && [$b xMax] > [$box xMin] && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} {
+            odb::dbInst_destroy $filler
+            set ::landing_refill 1
+        }
+    }
+    return [expr {double($distance) / $dbu}]
+}
+
+# --------------------------------------------------------------
 # Landing rounds
 # --------------------------------------------------------------
 
@@ -453,6 +657,11 @@ set landing_freeze $::env(CLOCK_LANDING_FREEZE)
 set landing_seen {}
 set landing_frozen {}
 set landing_mirrored {}
+set landing_move_from  $::env(CLOCK_LANDING_MOVE_FROM)
+set landing_move_limit $::env(CLOCK_LANDING_MOVE_LIMIT)
+set landing_held       [dict create]
+set ::landing_refill   0
+set landing_moves      [open $landing_dir/moved.txt w]
 for {set round 1} {$round <= $landing_rounds} {incr round} {
     set before [dict create]
     set totals [dict create widened 0 patches 0 jogs 0 unresolved 0]
@@ -518,8 +727,57 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     # the one without a pin at the fault gives way, and the other one
     # the next time the fault comes back.
     set victims {}
+
+    # From the moving round on, a clock cell with a pin at a fault is
+    # moved to a free landing nearby, and every net on it is routed
+    # again, up to a limit of moves a cell.
+    set moving {}
+    if {$round >= $landing_move_from} {
+        foreach record $violations {
+            lassign $record type names box
+            set inst [clock_cell_at_fault $names $box $landing_names]
+            if {$inst eq "" || $inst in $moving} continue
+            set name [$inst getName]
+            if {[dict exists $landing_held $name] && [llength [dict get $landing_held $name]] > $landing_move_limit} continue
+            lappend moving $inst
+        }
+    }
+    if {[llength $moving]} {
+        global_route -start_incremental
+        foreach inst $moving {
+            set name [$inst getName]
+            set box [$inst getBBox]
+            set from "[$box xMin] [$box yMin]"
+            if {![dict exists $landing_held $name]} { dict set landing_held $name [list $from] }
+            set distance [move_to_free_landing $inst $::env(CLOCK_LANDING_PAD) $::env(CLOCK_LANDING_MACRO_GAP) \
+                $::env(CLOCK_LANDING_REACH) [dict get $landing_held $name]]
+            if {$distance eq ""} {
+                utl::report "Clock landing: no free landing within reach of $name"
+                dict lappend landing_held $name none
+                continue
+            }
+            set box [$inst getBBox]
+            dict lappend landing_held $name "[$box xMin] [$box yMin]"
+            puts $landing_moves [format "%d %s %.2f %.2f %.2f %.2f %.2f" $round $name \
+                [expr {[lindex $from 0] / double($landing_dbu)}] [expr {[lindex $from 1] / double($landing_dbu)}] \
+                [expr {[$box xMin] / double($landing_dbu)}] [expr {[$box yMin] / double($landing_dbu)}] $distance]
+            utl::report [format "Clock landing: %s moved %.2f um to a free landing" $name $distance]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $victims} continue
+                lappend victims [$net getName]
+            }
+        }
+    }
+
     foreach record $violations {
         lassign $record type names box
+        if {[llength $moving] && [clock_cell_at_fault $names $box $landing_names] in $moving} {
+            foreach name $names {
+                if {$name ni $victims} { lappend victims $name }
+            }
+            continue
+        }
         set others {}
         foreach name $names {
             if {$name ni $landing_names} {
@@ -575,8 +833,17 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    if {[llength $moving]} {
+        global_route -end_incremental
+    }
     utl::report "Clock landing round $round: [llength $victims] nets routed again"
     detailed_route -output_drc $landing_dir/route_$round.drc -droute_end_iter 64 -verbose 0
+}
+close $landing_moves
+if {$::landing_refill} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
 }
 utl::report "Clock landing: [llength $landing_frozen] trunks keep the router's wire\
     ([join $landing_frozen { }]), no router violation left"

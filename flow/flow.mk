@@ -52,6 +52,13 @@ stale_sources = for file in $(2); do \
 content = $(foreach file,$(shell $(call stale_sources,$(1),$(filter-out $(BUILD)/%,$(2)))),$(eval $(1)/$(file).md5: FORCE)) \
           $(foreach file,$(2),$(1)/$(patsubst $(BUILD)/%,build/%,$(file)).md5)
 
+# $(call stage_settings,STAMPS,STAGE,SETTINGS)
+# Names a file that holds the make settings of a stage, written again
+# only when they change, so that a new setting alone redoes the stage.
+stage_settings = $(shell mkdir -p $(1)/settings; file=$(1)/settings/$(2).txt; \
+                     printf '%s\n' '$(strip $(3))' > $$file.new; \
+                     if cmp -s $$file.new $$file; then rm $$file.new; else mv $$file.new $$file; fi; echo $$file)
+
 # Stale source stamps
 $(BUILD)/%.md5:
 	md5sum < $(lastword $(subst /stamps/, ,$*)) > $@
@@ -145,7 +152,8 @@ slice-place: $(SLICE_PLACED)
 # The netlist comes from the project's own synthesis, so the stock flow
 # starts at its step 1_synth.
 $(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) \
-                                                   flow/nbldpc_slice.mk $(SLICE_HOOKS))
+                                                   flow/nbldpc_slice.mk $(SLICE_HOOKS)) \
+                 $(call stage_settings,$(SLICE_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS))
 	rm -rf $(SLICE_LAYOUT)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
@@ -227,7 +235,8 @@ $(SLICE_GRT_DB): $(SLICE_CTS_DB) $(call content,$(SLICE_STAMPS),flow/route_globa
 	$(SLICE_FLOW) do-5_1_grt
 	$(call slice_report,$@,grt)
 
-$(SLICE_ROUTE_DB): $(SLICE_GRT_DB) $(call content,$(SLICE_STAMPS),flow/clock_landing.tcl tools/clock_landing_check.tcl)
+$(SLICE_ROUTE_DB): $(SLICE_GRT_DB) $(call content,$(SLICE_STAMPS),flow/route_closure.tcl flow/route_timing.tcl \
+                                                    flow/clock_landing.tcl tools/clock_landing_check.tcl)
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_FINAL_DB): $(SLICE_ROUTE_DB)
@@ -238,12 +247,9 @@ slice-route: $(SLICE_FINAL_DEF)
 $(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) $(call content,$(SLICE_STAMPS),flow/route_clock_check.tcl flow/slice_report.tcl)
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_final_def.log)
 	$(call slice_report,$<,final)
-	# A trunk net off its rule is a finding of the clock-layer report,
-	# which make signoff judges, so the layout is still finished here. A
-	# check that ends without its verdict line stops the build.
-	-LAYOUT_DB=$< REPORT_DIR=$(SLICE_BUILD)/reports/final \
+	LAYOUT_DB=$< REPORT_DIR=$(SLICE_BUILD)/reports/final \
 	    $(call layout_script,flow/route_clock_check.tcl,$(SLICE_BUILD)/route_clock_check.log)
-	grep -E '^(PASS|FAIL):' $(SLICE_BUILD)/route_clock_check.log
+	grep -E '^PASS:' $(SLICE_BUILD)/route_clock_check.log
 	mv $@.part $@
 # --------------------------------------------------------------
 # Slice GDS, hand-off views and picture

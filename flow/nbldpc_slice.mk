@@ -96,14 +96,28 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
 # The router tapers each trunk beside its pins and jogs below the rule's
 # layers into buffer inputs. Those pieces are drawn again at the rule's
-# width, over via stacks on the pins, right after detailed routing.
-export POST_DETAIL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/clock_landing.tcl
+# width, over via stacks on the pins, right after detailed routing. From
+# the fifth round on, a clock cell at a fault that the rounds have not
+# settled moves to the nearest position with two free sites either side
+# and 2 um from any macro, up to four times.
+export POST_DETAIL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/route_closure.tcl
 export CLOCK_LANDING_CHECK_TCL       = $(PROJECT_ROOT)/tools/clock_landing_check.tcl
 export CLOCK_LANDING_PORTS           = clk_core
 export CLOCK_LANDING_LAYERS          = Metal3 Metal4
-export CLOCK_LANDING_ROUNDS          = 10
-export CLOCK_LANDING_FREEZE          = 10
+export CLOCK_LANDING_ROUNDS          = 20
+export CLOCK_LANDING_FREEZE          = 20
+export CLOCK_LANDING_MOVE_FROM       = 5
+export CLOCK_LANDING_MOVE_LIMIT      = 4
+export CLOCK_LANDING_PAD             = 2
+export CLOCK_LANDING_MACRO_GAP       = 2
+export CLOCK_LANDING_REACH           = 20
 export CLOCK_LANDING_DIR             = $(WORK_HOME)/clock_landing
+
+# Each pass then extracts the layout with the kit's rules and repairs
+# setup and hold that fall short of these margins.
+export ROUTE_CLOSURE_PASSES          = 3
+export ROUTE_SETUP_MARGIN            = 0.05
+export ROUTE_HOLD_MARGIN             = 0.05
 
 # Decap cells break the kit's rule M1.b, so only plain fill is used.
 export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

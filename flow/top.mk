@@ -103,7 +103,8 @@ top-place: $(TOP_PLACED)
 # starts at its step 1_synth, and the placement is taken after the
 # flow's timing repair of the placed design.
 $(TOP_PLACED): $(TOP_NETLIST) $(call content,$(TOP_STAMPS),$(GRADE_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_LEF) \
-                                               $(SLICE_LIB) $(SLICE_FAST_LIB) flow/nbldpc_top.mk $(TOP_HOOKS))
+                                               $(SLICE_LIB) $(SLICE_FAST_LIB) flow/nbldpc_top.mk $(TOP_HOOKS)) \
+               $(call stage_settings,$(TOP_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS))
 	rm -rf $(TOP_LAYOUT)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -181,7 +182,8 @@ $(TOP_GRT_DB): $(TOP_CTS_DB) $(call content,$(TOP_STAMPS),flow/top_route_global.
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,$@,grt)
 
-$(TOP_ROUTE_DB): $(TOP_GRT_DB) $(call content,$(TOP_STAMPS),flow/clock_landing.tcl tools/clock_landing_check.tcl)
+$(TOP_ROUTE_DB): $(TOP_GRT_DB) $(call content,$(TOP_STAMPS),flow/route_closure.tcl flow/route_timing.tcl \
+                                                flow/clock_landing.tcl tools/clock_landing_check.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_FINAL_DB): $(TOP_ROUTE_DB)
@@ -202,9 +204,16 @@ TOP_ECO_FLOW       = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_FLOW))
 
 # Percent of the slew and load limits kept in hand, for the changes
 # between the ECO's parasitics and sign-off's extraction of the result.
-# Without sign-off's parasitics the ECO extracts with the platform's
-# rules, which read the worst slews up to 9% below sign-off (run s08).
+# Without sign-off's parasitics the ECO extracts with the kit's rules.
 TOP_ECO_SLEW_MARGIN := 12
+
+# The ECO routes nets again, so its trunk landing and timing repair
+# passes use the base route's settings.
+TOP_ECO_LANDING := CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYERS="Metal4 Metal5" \
+                   CLOCK_LANDING_ROUNDS=20 CLOCK_LANDING_FREEZE=20 CLOCK_LANDING_MOVE_FROM=5 \
+                   CLOCK_LANDING_MOVE_LIMIT=4 CLOCK_LANDING_PAD=2 CLOCK_LANDING_MACRO_GAP=2 CLOCK_LANDING_REACH=20 \
+                   ROUTE_CLOSURE_PASSES=3 ROUTE_SETUP_MARGIN=0.05 ROUTE_HOLD_MARGIN=0.05 \
+                   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 top-eco: $(TOP_ECO_FINAL_DB)
 
@@ -212,7 +221,9 @@ top-eco: $(TOP_ECO_FINAL_DB)
 # rule, which the ECO routes again. Its verdict is read after the ECO.
 $(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl tools/top_eco_clock_layers.tcl \
                                                 flow/top_clock_check.tcl flow/clock_landing.tcl \
-                                                flow/clock_landing_stage.tcl tools/clock_landing_check.tcl)
+                                                flow/route_closure.tcl flow/route_timing.tcl \
+                                                tools/clock_landing_check.tcl) \
+               $(call stage_settings,$(TOP_STAMPS),eco,ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_LANDING))
 	mkdir -p $(@D) $(TOP_BUILD)/reports/eco
 	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/routed \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check_routed.log)
@@ -220,14 +231,11 @@ $(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl too
 	    LAYOUT_DB=$< LAYOUT_SDC=$(TOP_FLOW_SDC) ECO_DB=$@.part ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
 	    ECO_CLOCK_REPORT=$(TOP_BUILD)/reports/routed/clock_trunks.rpt ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	    ECO_ROUTE_TCL=tools/top_eco_clock_layers.tcl \
+	    CLOCK_LANDING_CHECK_TCL=tools/clock_landing_check.tcl $(TOP_ECO_LANDING) \
+	    CLOCK_LANDING_DIR=$(TOP_BUILD)/reports/eco/clock_landing \
 	    REPORT_DIR=$(TOP_BUILD)/reports/eco \
 	    $(call layout_script,flow/top_eco.tcl,$(TOP_BUILD)/eco.log)
-	# The ECO routes trunk nets again, so their landings are redrawn.
-	LAYOUT_DB=$@.part LANDED_DB=$@.part CLOCK_LANDING_CHECK_TCL=tools/clock_landing_check.tcl \
-	    CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYERS="Metal4 Metal5" CLOCK_LANDING_ROUNDS=10 CLOCK_LANDING_FREEZE=10 \
-	    CLOCK_LANDING_DIR=$(TOP_BUILD)/reports/eco/clock_landing \
-	    $(call layout_script,flow/clock_landing_stage.tcl,$(TOP_BUILD)/eco_clock_landing.log)
-	grep -h 'Clock landing: ' $(TOP_BUILD)/eco_clock_landing.log
+	grep -h 'Clock landing: [0-9]\|Route closure' $(TOP_BUILD)/eco.log
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	mv $@.part $@
@@ -240,12 +248,9 @@ top-route: $(TOP_FINAL_DEF)
 $(TOP_FINAL_DEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_clock_check.tcl flow/top_report.tcl)
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(call layout_script,flow/write_def.tcl,$(TOP_BUILD)/write_final_def.log)
 	$(call top_report,$<,final)
-	# A trunk net off its rule is a finding of the clock-layer report,
-	# which make signoff judges, so the layout is still finished here. A
-	# check that ends without its verdict line stops the build.
-	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/final \
+	LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/final \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check.log)
-	grep -E '^(PASS|FAIL):' $(TOP_BUILD)/clock_check.log
+	grep -E '^PASS:' $(TOP_BUILD)/clock_check.log
 	mv $@.part $@
 
 top-gds: $(TOP_FINAL_GDS)

@@ -1,5 +1,5 @@
 # ==============================================================
-# top_eco.tcl   slew repair and trunk reroute on the routed top
+# top_eco.tcl   slew, trunk and timing repair on the routed top
 # ==============================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -32,6 +32,8 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # --------------------------------------------------------------
 
+source [file join [file dirname [info script]] route_timing.tcl]
+
 # Sign-off's own extraction is read where it was made from this
 # database. An older one names nets that may have changed since, so the
 # layout is then extracted here with the platform's rules.
@@ -45,8 +47,8 @@ if {[file exists $slow_spef] && [file exists $fast_spef] &&
     read_spef -corner fast $fast_spef
     utl::report "Parasitics from $spef_dir"
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    utl::report "Parasitics extracted with $platform/rcx_patterns.rules"
+    extract_corners $::env(REPORT_DIR)/parasitics_before
+    utl::report "Parasitics extracted with the kit's rules"
 }
 
 proc report_slack {stage} {
@@ -196,6 +198,12 @@ while {[check_antennas] && $antenna_rounds < 3} {
 }
 
 # --------------------------------------------------------------
+# Trunk landing and timing repair
+# --------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_closure.tcl]
+
+# --------------------------------------------------------------
 # Fill and supplies
 # --------------------------------------------------------------
 
@@ -209,6 +217,6 @@ write_db $::env(ECO_DB)
 # Limits and slack after the ECO
 # --------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $::env(REPORT_DIR)/parasitics_after
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/limits_after.rpt
 report_slack after
