@@ -43,3 +43,32 @@ proc clock_trunk_nets {port} {
     }
     return $trunks
 }
+
+# Pin boxes of a net, each grown by the reach of a via stack.
+proc trunk_pin_reach {net reach} {
+    set boxes {}
+    foreach terminal [concat [$net getITerms] [$net getBTerms]] {
+        set box [$terminal getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    return $boxes
+}
+
+# A trunk shape is wire where it lies on the rule's layers at twice
+# the minimum width, part of a via stack where it lies within the reach
+# of one of the net's own pins, and off the rule elsewhere.
+proc trunk_shape_kind {shape allowed pins} {
+    set layer [$shape getTechLayer]
+    set box   [$shape getBox]
+    if {[$layer getName] in $allowed && min([$box dx], [$box dy]) >= 2 * [$layer getWidth]} {
+        return [$layer getName]
+    }
+    foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            return stack
+        }
+    }
+    return off
+}

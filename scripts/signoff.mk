@@ -161,10 +161,12 @@ slice-clock-layers: scripts/clock_layers.tcl
 	$(call clock_layers,slice,$(SLICE_FINAL_DB),Metal3 Metal4,clk_core)
 
 top-clock-layers: scripts/clock_layers.tcl
-	$(call clock_layers,top,$(TOP_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
+	$(call clock_layers,top,$(TOP_ECO_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
 
-# A copy of the routed slice with one trunk net on a 20 um Metal2 wire.
-clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_trunk/metal2_trunk.tcl
+# Copies of the routed slice with one trunk net on a 20 um Metal2 wire,
+# and on a 3 um taper on Metal3.
+clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_trunk/metal2_trunk.tcl \
+                    tests/cases/clock_layers_taper/taper.tcl flow/route_clock_check.tcl
 	rm -rf $(OWN_CHECKS)/clock_layers_fails
 	mkdir -p $(OWN_CHECKS)/clock_layers_fails
 	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/clock_layers_fails/metal2_trunk.odb \
@@ -177,7 +179,25 @@ clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_tru
 	fi
 	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/build.log); \
 	grep -h "^$$net off Metal2 20\.2" $(OWN_CHECKS)/clock_layers_fails/clock_layers.faults
-	@echo "PASS clock-layers-fails: the Metal2 trunk was found"
+	# The layout flow's own trunk check must stop on it as well.
+	if LAYOUT_DB=$(OWN_CHECKS)/clock_layers_fails/metal2_trunk.odb REPORT_DIR=$(OWN_CHECKS)/clock_layers_fails/flow \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit flow/route_clock_check.tcl \
+	    > $(OWN_CHECKS)/clock_layers_fails/flow.log 2>&1; then \
+	    echo "FAIL clock-layers-fails: the flow's trunk check passed the Metal2 trunk"; exit 1; \
+	fi
+	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/build.log); \
+	grep -h "^FAIL: 1 clock trunk nets" $(OWN_CHECKS)/clock_layers_fails/flow.log; \
+	grep -h "^$$net .* OFF$$" $(OWN_CHECKS)/clock_layers_fails/flow/clock_trunks.rpt
+	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/clock_layers_fails/taper.odb \
+	    $(call layout_script,tests/cases/clock_layers_taper/taper.tcl,$(OWN_CHECKS)/clock_layers_fails/taper_build.log)
+	if LAYOUT_DB=$(OWN_CHECKS)/clock_layers_fails/taper.odb REPORT_DIR=$(OWN_CHECKS)/clock_layers_fails/taper \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit flow/route_clock_check.tcl \
+	    > $(OWN_CHECKS)/clock_layers_fails/taper.log 2>&1; then \
+	    echo "FAIL clock-layers-fails: the flow's trunk check passed the 3 um taper"; exit 1; \
+	fi
+	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/taper_build.log); \
+	grep -h "^$$net .* 3\.[0-9]  OFF$$" $(OWN_CHECKS)/clock_layers_fails/taper/clock_trunks.rpt
+	@echo "PASS clock-layers-fails: the Metal2 trunk and the taper were found"
 
 # --------------------------------------------------------------
 # Scan shift of the final netlists
