@@ -239,12 +239,16 @@ SIGNOFF_BUILD  := slice-views slice-gds top-gds
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
                   slice-check top-check final-scan-sim xcheck readme-figures
 
+# Each check above that reads the layouts is shown failing on its bad
+# input in the same run.
+SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails
+
 signoff:
 	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
 	$(foreach target,$(SIGNOFF_BUILD),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
 	$(call verdict,signoff-slice,$(SIGNOFF) run signoff/nbldpc_slice.toml)
 	$(call verdict,signoff-top,$(SIGNOFF) run signoff/nbldpc_top.toml)
-	$(foreach target,$(SIGNOFF_CHECKS),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
+	$(foreach target,$(SIGNOFF_CHECKS) $(SIGNOFF_TESTS),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
 	@echo "$$(grep -c '^PASS' $(VERDICTS)) passed, $$(grep -c '^FAIL' $(VERDICTS)) failed, listed in $(VERDICTS)"
 	! grep -q '^FAIL' $(VERDICTS)
