@@ -6,7 +6,7 @@
 # libraries and tool macros it uses.
 
 .PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
-        slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures signoff
+        slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff
 
 OWN_CHECKS    := build/own_checks
 MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -198,6 +198,31 @@ clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_tru
 	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/taper_build.log); \
 	grep -h "^$$net .* 3\.[0-9]  OFF$$" $(OWN_CHECKS)/clock_layers_fails/taper/clock_trunks.rpt
 	@echo "PASS clock-layers-fails: the Metal2 trunk and the taper were found"
+
+# --------------------------------------------------------------
+# Pictures of the clock landings
+# --------------------------------------------------------------
+
+# The pins where release 1.0 kept router metal, taken from the final
+# layouts of a build folder. The pictures are generated and committed.
+LANDING_BUILD ?= build
+LANDING_TAG   ?= after
+LANDING_DIR   := doc/images/landing
+LANDING_SLICE := slice_from_log u_from_log.u_stage.u_clock_gate.u_gate CLK \
+                 slice_to_linear u_to_linear.u_stage.u_clock_gate.u_gate CLK
+LANDING_TOP   := top_leaf_47 clkbuf_leaf_47__00723_ A \
+                 top_check_24 {u_syndrome.gen_bank\[3\].gen_check\[24\].u_gate.u_gate} CLK
+
+landing-crops: scripts/landing_crops.tcl
+	mkdir -p $(LANDING_DIR) $(OWN_CHECKS)
+	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(LANDING_BUILD)/nbldpc_slice/final.def CROP_DIR=$(LANDING_DIR) \
+	    CROP_PREFIX=$(LANDING_TAG)_ CROPS='$(LANDING_SLICE)' QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/landing_crops.tcl > $(OWN_CHECKS)/landing_crops_slice.log 2>&1
+	LAYOUT_LEFS="$(filter-out $(SLICE_LEF),$(TOP_CELL_LEFS)) $(LANDING_BUILD)/nbldpc_slice/views/nbldpc_slice.lef" \
+	    LAYOUT_DEF=$(LANDING_BUILD)/nbldpc_top/final.def CROP_DIR=$(LANDING_DIR) \
+	    CROP_PREFIX=$(LANDING_TAG)_ CROPS='$(LANDING_TOP)' QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/landing_crops.tcl > $(OWN_CHECKS)/landing_crops_top.log 2>&1
+	grep -h '^crop' $(OWN_CHECKS)/landing_crops_slice.log $(OWN_CHECKS)/landing_crops_top.log
 
 # --------------------------------------------------------------
 # Scan shift of the final netlists
