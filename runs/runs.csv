@@ -37,3 +37,8 @@ s11,nbldpc_top,sign-off PASS (release build of 1852df3),0.319,0.00,0.053,,0,6176
 s12,nbldpc_slice,sign-off PASS (--release on the release build),0.272,0.00,0.013,,0,595599,,s10_release.rst
 s13,nbldpc_top,sign-off PASS (--release on the release build),0.319,0.00,0.053,,0,617611,,s10_release.rst
 s14,nbldpc_top,sign-off PASS (--record on the release build),0.319,0.00,0.053,,0,617611,,s10_release.rst
+c03,both,clock cells moved to free landings: slice 0 of 259 and top 0 of 506 nets off the rule,,,,,0,,,c03_clock_landing_moves.rst
+s15,nbldpc_slice,sign-off PASS (clean build of 855be59),0.159,0.00,0.096,,0,600372,,s15_release11.rst
+s16,nbldpc_top,sign-off FAIL on record only (clean build of 855be59),0.144,0.00,0.101,,0,620585,,s15_release11.rst
+s17,nbldpc_slice,sign-off PASS (--record on the same build),0.159,0.00,0.096,,0,600372,,s15_release11.rst
+s18,nbldpc_top,sign-off PASS (--record on the same build),0.144,0.00,0.101,,0,620585,,s15_release11.rst

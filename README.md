@@ -8,7 +8,11 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.0** is commit 1852df3, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s10 and s11 and the release runs s12 and s13 (record runs/s10_release.rst). It is not signed off as a whole, because exit criterion 2 is open. The commits after it change only documents, run records and the default run names of the integration figures.
+**Release 1.1** takes the layouts of commit 855be59. The clean build of that commit by `make signoff` ended SIGNOFF PASS on the slice (s15) and, at the top (s16), failed only the record check, because the recorded figures were still those of release 1.0; `signoff run --record` on the same build (s17 slice, s18 top) ended SIGNOFF PASS and renewed runs/signoff.csv. Every own check of that build passed, the clock-layer reports of both levels included, except the comparison of this table, which then held release 1.0's figures (record runs/s15_release11.rst). Exit criteria 1 to 3 are met.
+
+**Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
+
+Between the two releases (run c03): clock cells whose landing was blocked are moved to free landings after routing (7 cells of the slice, 26 moves of 1.4 to 24.8 um; 3 cells of the top, 7 moves of 1.4 um), and setup and hold are repaired on the routed layout after the moves (650 new or changed cells in the slice, 188 at the top). All trunk nets now meet the clock-layer rule (259 in the slice, 506 at the top). Setup slack fell from +0.272 to +0.159 ns in the slice and from +0.319 to +0.144 ns at the top; fast-corner hold rose from +0.013 to +0.096 ns in the slice and from +0.053 to +0.101 ns at the top. The slice has 475 more placed cells (37,469) and 0.3% more wire.
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
@@ -19,58 +23,62 @@ failing test.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the release build of commit 1852df3: the whole sign-off runs s10 (slice) and s11 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
+The table gives each target with the figure measured at each level. Every figure comes from the clean build of commit 855be59: the whole sign-off runs s15 (slice) and s16 (top) of `make signoff` from a clean checkout, which s17 and s18 repeated with `--record`, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, aged slow corner, func | >= 0 ns | +0.272 ns | +0.319 ns | sign-off |
-| Hold slack, slow / fast corner | >= 0 ns | +0.197 / +0.013 ns | +0.173 / +0.053 ns | sign-off |
-| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.270 ns, hold +0.026 ns (worst of both modes and three corners) | own, flat-timing |
-| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.290 ns from the mean (aged slow corner) | own, clock-skew |
-| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.279 ns | 0.439 ns | own, clock-slew |
-| Clock nets above the leaves on their layers at double width | no exception | open: 2 of 259 nets keep router metal at a pin (12.1 um narrow, 4.6 um off the layers) | open: 1 of 504 nets (0.7 um off the layers) | own, clock-layers |
-| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.083% | 0.581% | sign-off; own ir-sum: 0.635% summed |
+| Setup slack, aged slow corner, func | >= 0 ns | +0.159 ns | +0.144 ns | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.327 / +0.096 ns | +0.246 / +0.101 ns | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.143 ns, hold +0.076 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
+| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.276 ns from the mean (aged slow corner) | own, clock-skew |
+| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.279 ns | 0.362 ns | own, clock-slew |
+| Clock nets above the leaves on their layers at double width | no exception | met: 259 of 259 nets (0.0 um narrow, 0.0 um off the layers) | met: 506 of 506 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
+| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.087% | 0.574% | sign-off; own ir-sum: 0.629% summed |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | Utilization, placed cells over core less macros | 46% | 46.1% placed | n/a | own, floorplan |
 | Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
 | Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
 | Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,141 own | sign-off |
-| Cells, placed (estimate about 83,000 in all) | | 36,994 | 31,891 own; 179,867 in all | sign-off |
+| Cells, placed (estimate about 83,000 in all) | | 37,469 | 32,129 own; 182,005 in all | sign-off |
 | Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 6 x 957 | own, scan simulation |
 | Sustained rate at ten iterations | >= 30 Mb/s | n/a | 44.9 Mb/s (3,100 cycles a frame) | bench run test=workload |
-| Power on the workload | | 38.7 mW | 198.0 mW (159.1 mW of it in the SRAMs) | sign-off |
+| Power on the workload | | 38.9 mW | 199.5 mW (159.6 mW of it in the SRAMs) | sign-off |
 
 The placed count is sign-off's count of placed standard cells without fill, decap, tap cells and
-macros, so it includes the clock tree, repair buffers and tie cells; the top's own 31,891 and four
-slices of 36,994 make 179,867, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
+macros, so it includes the clock tree, repair buffers and tie cells; the top's own 32,129 and four
+slices of 37,469 make 182,005, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
 specification gives the breakdown (section 1) and why the lane count stays.
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s10, s11) |
-| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | not met: 2 of 259 slice nets and 1 of 504 top nets keep router metal at a pin (runs c01, c02) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s15 and s17 slice, s18 top) |
+| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 259 of 259 slice nets and 506 of 506 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run c03) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-Both levels end SIGNOFF PASS in the release build, and every own check passes except the two
-clock-layer reports: flat timing of the top with its slices in both modes at three corners, IR drop
-summed over the levels, clock skew across the boundary, clock slew, floorplan targets, scan shift of
-all 30 chains on the final netlists and the four-state reset check. In that run the comparison of
-this table with the reports also failed, on the top's IR drop, which the README of 1852df3 took
-from a run without workload activity; the table now gives the release figure and the comparison
-passes (runs/s10_release.rst). `make handoff` built and read
-back every view of both levels. The design is **not signed off** as a whole, because exit criterion
-2 is not met: after three recorded attempts (runs c01, c02), 2 trunk nets of the slice and 1 of the
-top keep the router's metal at a pin, where a full-width landing collides with a signal net that
-cannot leave its pin, a notch of the same trunk or an SRAM's obstruction. The release runs with
-`--release` print what stays open (runs s12, s13).
+Both levels end SIGNOFF PASS on the release layouts, and the own checks pass: flat timing of the
+top with its slices in both modes at three corners, with every routed driver and every one of the
+948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
+clock-layer reports of both levels, clock slew, floorplan targets, scan shift of all 30 chains on
+the final netlists, the four-state reset check and the bad-input tests of the flat timing,
+annotation, skew, IR and clock-layer checks. signoff/pending is empty.
 
-Every open item stands in signoff/pending with its figure and cause.
+What stays thin or open:
+
+- The slice reaches the clock-layer rule only in the second pass of its landing step: in the first,
+  `clknet_leaf_9_clk_core` kept the router's wire, and after the timing repair four more moves of
+  its buffer freed its landing (run c03). A layout change near that buffer can block it again; the
+  flow's own trunk check, which now holds the report's rule, then stops the build.
+- Setup slack is smaller than in release 1.0 (+0.159 ns slice, +0.144 ns top), since the repair
+  after the landing works to a margin of 0.05 ns with the kit's extraction rules.
+- The landing step counts one jog shape in the slice and two at the top that it does not rewrite
+  ("left" in its log); the clock-layer report finds no failing net at either level.
 
 ## Building and testing
+
 
 The test command, which CI runs, is
 
@@ -88,8 +96,9 @@ run: back-to-back frames at ten iterations with early stop off and both streams 
 after the first frame's fill. It gives the frame time of 3,100 core cycles (44.9 Mb/s coded) and
 the activity for the power figures. The mutants that survive the benches are answered in run m01.
 
-`make signoff` rebuilds every level to GDS, with the clock landing step after routing and the top's
-ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat timing,
+`make signoff` rebuilds every level to GDS, with the clock landing step after routing (which moves
+clock cells whose landing is blocked and then repairs setup and hold on the routed layout) and the
+top's ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat timing,
 IR drop across the levels, clock skew across the boundary, clock layers and clock slew, floorplan
 targets, scan shift simulation of the final netlists, the four-state check and a comparison of this
 table with the runs). `make handoff` writes the hand-off views below and reads each one back.
