@@ -709,8 +709,11 @@ framer reset                       sends that frame a second time, with the same
                                    specification, section 7).
 Clock pin access                   The router tapers clock trunks to minimum width and jogs on lower metal
                                    where they reach cell pins. A landing step after routing redraws these
-                                   pieces at full width over via stacks, but 2 trunk nets of the slice and
-                                   1 of the top keep the router's metal at a pin (runs c02, s06, s08).
-Fast-corner hold                   Hold slack at the fast corner is thin: +0.013 ns in the slice alone and
-                                   +0.026 ns in flat timing of the whole block (runs s06, s08).
+                                   pieces at full width over via stacks and moves a clock cell whose
+                                   landing stays blocked, and every trunk net meets the rule (runs c03,
+                                   s19, s20). In the slice one trunk meets it only after the step's
+                                   second pass, so a layout change near it can block its landing again;
+                                   the flow's trunk check then stops the build.
+Fast-corner hold                   Hold slack at the fast corner is +0.096 ns in the slice alone and
+                                   +0.076 ns in flat timing of the whole block (runs s19, s20).
 =================================  ========================================================================
