@@ -61,6 +61,25 @@ the release 1.0 layouts and ``after_*.png`` from the layouts of commit
 pictures after the change, the Metal3 and Metal4 trunks reach each pin
 at full width over a via stack.
 
+.. list-table:: Clock landings before (release 1.0) and after (commit 855be59)
+   :header-rows: 1
+
+   * - Pin
+     - Before
+     - After
+   * - slice, ``u_from_log.u_stage.u_clock_gate.u_gate/CLK``
+     - .. image:: ../doc/images/landing/before_slice_from_log.png
+     - .. image:: ../doc/images/landing/after_slice_from_log.png
+   * - slice, ``u_to_linear.u_stage.u_clock_gate.u_gate/CLK``
+     - .. image:: ../doc/images/landing/before_slice_to_linear.png
+     - .. image:: ../doc/images/landing/after_slice_to_linear.png
+   * - top, ``clkbuf_leaf_47__00723_/A``
+     - .. image:: ../doc/images/landing/before_top_leaf_47.png
+     - .. image:: ../doc/images/landing/after_top_leaf_47.png
+   * - top, ``u_syndrome.gen_bank[3].gen_check[24].u_gate.u_gate/CLK``
+     - .. image:: ../doc/images/landing/before_top_check_24.png
+     - .. image:: ../doc/images/landing/after_top_check_24.png
+
 3. Trial that was not kept
 ==========================
 
