@@ -42,3 +42,7 @@ s15,nbldpc_slice,sign-off PASS (clean build of 855be59),0.159,0.00,0.096,,0,6003
 s16,nbldpc_top,sign-off FAIL on record only (clean build of 855be59),0.144,0.00,0.101,,0,620585,,s15_release11.rst
 s17,nbldpc_slice,sign-off PASS (--record on the same build),0.159,0.00,0.096,,0,600372,,s15_release11.rst
 s18,nbldpc_top,sign-off PASS (--record on the same build),0.144,0.00,0.101,,0,620585,,s15_release11.rst
+s19,nbldpc_slice,sign-off PASS (release 1.1 build of 8f49ff4),0.159,0.00,0.096,,0,600372,,s19_release11.rst
+s20,nbldpc_top,sign-off PASS (release 1.1 build of 8f49ff4),0.144,0.00,0.101,,0,620585,,s19_release11.rst
+s21,nbldpc_slice,sign-off PASS (--release on the release 1.1 build),0.159,0.00,0.096,,0,600372,,s19_release11.rst
+s22,nbldpc_top,sign-off PASS (--release on the release 1.1 build),0.144,0.00,0.101,,0,620585,,s19_release11.rst

@@ -8,7 +8,7 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.1** takes the layouts of commit 855be59. The clean build of that commit by `make signoff` ended SIGNOFF PASS on the slice (s15) and, at the top (s16), failed only the record check, because the recorded figures were still those of release 1.0; `signoff run --record` on the same build (s17 slice, s18 top) ended SIGNOFF PASS and renewed runs/signoff.csv. Every own check of that build passed, the clock-layer reports of both levels included, except the comparison of this table, which then held release 1.0's figures (record runs/s15_release11.rst). Exit criteria 1 to 3 are met.
+**Release 1.1** is commit 8f49ff4, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s19 and s20 and the release runs s21 and s22, and every own check passing, the clock-layer reports of both levels included (record runs/s19_release11.rst). It meets the three exit criteria and is signed off. Its layouts are those of commit 855be59, whose clean build (s15 to s18, record runs/s15_release11.rst) renewed the recorded figures. The commits after 8f49ff4 change only documents, run records, the layout pictures and the default run names of the integration figures.
 
 **Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
 
@@ -23,7 +23,7 @@ failing test.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the clean build of commit 855be59: the whole sign-off runs s15 (slice) and s16 (top) of `make signoff` from a clean checkout, which s17 and s18 repeated with `--record`, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
+The table gives each target with the figure measured at each level. Every figure comes from the release build of commit 8f49ff4: the whole sign-off runs s19 (slice) and s20 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -53,13 +53,13 @@ specification gives the breakdown (section 1) and why the lane count stays.
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s15 and s17 slice, s18 top) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s19, s20; with --release s21, s22) |
 | 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 259 of 259 slice nets and 506 of 506 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run c03) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-Both levels end SIGNOFF PASS on the release layouts, and the own checks pass: flat timing of the
+Both levels end SIGNOFF PASS in the release build, and the own checks pass: flat timing of the
 top with its slices in both modes at three corners, with every routed driver and every one of the
 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
 clock-layer reports of both levels, clock slew, floorplan targets, scan shift of all 30 chains on
