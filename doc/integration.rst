@@ -364,4 +364,5 @@ Level             View                       Path
 
 The corners are the aged slow corner (``aged_slow_1p08V_125C``), the typical corner
 (``typ_1p20V_25C``) and the fast corner (``fast_1p32V_m40C``). The SRAM macros inside the block
-are the kit's own.
+are the kit's own. The kit gives its SRAMs' fast views at 1.32 V and -55 C only, so at the fast
+corner the SRAMs are timed at -55 C and the standard cells at -40 C.
