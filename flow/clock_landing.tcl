@@ -435,22 +435,32 @@ proc clear_macros {items} {
 # Router violations
 # --------------------------------------------------------------
 
-# Each violation as {type nets box}, the box in microns.
+# Each violation as {type nets box layer macro}, the box in microns and
+# macro 1 where a macro or its obstruction is the other side.
 proc read_violations {file} {
     set records {}
     set names {}
+    set macro 0
+    set block [ord::get_db_block]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {[regexp {^violation type: (.*)$} $line - type]} {
             set names {}
+            set macro 0
         } elseif {[regexp {srcs:(.*)} $line - sources]} {
             foreach source $sources {
                 if {[regexp {^net:(.*)$} $source - name]} {
                     lappend names [string map {\\ {}} $name]
+                } elseif {$source eq "obstruction:"} {
+                    set macro 1
+                } elseif {[regexp {^inst:(.*)$} $source - name]} {
+                    set inst [$block findInst [string map {\\ {}} $name]]
+                    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { set macro 1 }
                 }
             }
-        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line - x0 y0 x1 y1]} {
-            lappend records [list $type $names [list $x0 $y0 $x1 $y1]]
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)(?: on Layer (\S+))?} \
+                       $line - x0 y0 x1 y1 layer]} {
+            lappend records [list $type $names [list $x0 $y0 $x1 $y1] $layer $macro]
         }
     }
     close $channel
@@ -727,6 +737,7 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     # the one without a pin at the fault gives way, and the other one
     # the next time the fault comes back.
     set victims {}
+    set clear_boxes {}
 
     # From the moving round on, a clock cell with a pin at a fault is
     # moved to a free landing nearby, and every net on it is routed
@@ -786,6 +797,18 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
         }
         set names [lmap name $names {expr {$name in $landing_frozen ? [continue] : $name}}]
         if {![llength $names]} continue
+
+        # The router keeps drawing a trunk's jog round a macro's corner
+        # at minimum width, where the rule's width has no room. While the
+        # trunk is routed again, the fault's place on its layer is held
+        # by an obstruction, so that the new wire keeps clear of it.
+        if {[lindex $record 4] && ![llength $others] && [lindex $record 3] ne ""} {
+            lappend clear_boxes [lindex $record 3] $box
+            foreach name $names {
+                if {$name ni $victims} { lappend victims $name }
+            }
+            continue
+        }
         if {[llength $others]} {
             foreach name $others {
                 if {$name ni $victims} { lappend victims $name }
@@ -836,8 +859,21 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     if {[llength $moving]} {
         global_route -end_incremental
     }
-    utl::report "Clock landing round $round: [llength $victims] nets routed again"
+    set clearances {}
+    set clear [expr {round($::env(CLOCK_LANDING_MACRO_CLEAR) * $landing_dbu)}]
+    foreach {layer_name box} $clear_boxes {
+        lassign [lmap value $box {expr {round($value * $landing_dbu)}}] x0 y0 x1 y1
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        if {$layer eq "NULL"} continue
+        lappend clearances [odb::dbObstruction_create $landing_block $layer \
+                                [expr {$x0 - $clear}] [expr {$y0 - $clear}] [expr {$x1 + $clear}] [expr {$y1 + $clear}]]
+    }
+    utl::report "Clock landing round $round: [llength $victims] nets routed again,\
+        [llength $clearances] macro faults held clear"
     detailed_route -output_drc $landing_dir/route_$round.drc -droute_end_iter 64 -verbose 0
+    foreach obstruction $clearances {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 close $landing_moves
 if {$::landing_refill} {

@@ -136,7 +136,7 @@ SLICE_PLACED  := $(SLICE_BUILD)/placed.def
 SLICE_HOOKS   := flow/slice_outline.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tracks.tcl \
                  flow/slice_macros.tcl flow/rows.tcl flow/slice_pdn.tcl flow/check_supplies.tcl \
                  flow/scan_stitch.tcl flow/slice_pins.tcl flow/write_def.tcl flow/check_layout.tcl \
-                 flow/report_placed.tcl
+                 flow/report_placed.tcl flow/spare_cells.tcl flow/spare_members.tcl
 SLICE_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SLICE_FLOW_SDC  := constraints/nbldpc_slice.flow.sdc
@@ -203,6 +203,8 @@ check-floorplan-fails:
 	    echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; \
 	fi
 	grep -c '^FAIL' $(BUILD)/tests/floorplan_bad.log
+	# The spare flop is left out, and the stray flop off every chain is found.
+	grep '^FAIL chain_cover .*0 of 1 scan flops in chains, 1 spare flops left out' $(BUILD)/tests/floorplan_bad.log
 
 # --------------------------------------------------------------
 # Slice clock tree, routing and final database

@@ -70,6 +70,23 @@ export SCAN_CHAINS                   = 6
 export SCAN_CHAIN_MAX                = 1000
 
 # --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+
+# Clusters are placed after global placement, fixed, with their flops
+# on the core clock ahead of the tree. The grid covers the pipeline
+# area (five by five), the south channel between SRAM 1 and SRAM 2 and
+# the strips beside the SRAMs, so that every row position lies within
+# 150 um of a cluster. Boxes are in um: x0 y0 x1 y1 columns lines.
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_AREAS                   = 4.32 522.53 1047.36 1466.64 5 5 \
+                                       4.32 174.53 1047.36 196.80 5 1 \
+                                       4.32 7.56 164.24 522.53 1 3 \
+                                       887.07 7.56 1047.36 522.53 1 3
+export SPARE_CLOCK_NET               = clk_core
+export SPARE_RECORD                  = $(WORK_HOME)/spare_places.txt
+
+# --------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------
 
@@ -99,7 +116,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 # width, over via stacks on the pins, right after detailed routing. From
 # the fifth round on, a clock cell at a fault that the rounds have not
 # settled moves to the nearest position with two free sites either side
-# and 2 um from any macro, up to four times.
+# and 2 um from any macro, up to four times. A trunk whose fault lies
+# against a macro is routed again with the fault's place held clear by a
+# temporary obstruction 1.5 um larger, since the router otherwise jogs
+# round the macro's corner at minimum width each time.
 export POST_DETAIL_ROUTE_TCL         = $(PROJECT_ROOT)/flow/route_closure.tcl
 export CLOCK_LANDING_CHECK_TCL       = $(PROJECT_ROOT)/tools/clock_landing_check.tcl
 export CLOCK_LANDING_PORTS           = clk_core
@@ -110,6 +130,7 @@ export CLOCK_LANDING_MOVE_FROM       = 5
 export CLOCK_LANDING_MOVE_LIMIT      = 4
 export CLOCK_LANDING_PAD             = 2
 export CLOCK_LANDING_MACRO_GAP       = 2
+export CLOCK_LANDING_MACRO_CLEAR     = 1.5
 export CLOCK_LANDING_REACH           = 20
 export CLOCK_LANDING_DIR             = $(WORK_HOME)/clock_landing
 

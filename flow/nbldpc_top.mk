@@ -76,6 +76,22 @@ export SCAN_CHAINS    = 6
 export SCAN_CHAIN_MAX = 1000
 
 # --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+
+# Clusters stand in the north band only, never in the channels between
+# the slices: two lines of 14 below the channel SRAMs, and one line
+# above them and on each side, so that every row position lies within
+# 200 um of a cluster. Boxes are in um: x0 y0 x1 y1 columns lines.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_AREAS           = 20.16 1503.54 4346.40 1932.92 14 2 \
+                               20.16 1892.92 935.12 2132.16 4 1 \
+                               3430.80 1892.92 4346.40 2132.16 4 1 \
+                               935.12 2071.70 3430.80 2132.16 7 1
+export SPARE_CLOCK_NET       = clk_core
+export SPARE_RECORD          = $(WORK_HOME)/spare_places.txt
+
+# --------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------
 
@@ -124,6 +140,7 @@ export CLOCK_LANDING_MOVE_FROM      = 5
 export CLOCK_LANDING_MOVE_LIMIT     = 4
 export CLOCK_LANDING_PAD            = 2
 export CLOCK_LANDING_MACRO_GAP      = 2
+export CLOCK_LANDING_MACRO_CLEAR    = 1.5
 export CLOCK_LANDING_REACH          = 20
 export CLOCK_LANDING_DIR            = $(WORK_HOME)/clock_landing
 

@@ -87,7 +87,8 @@ TOP_LATE      := flow/top_check_floorplan.tcl flow/top_cts_repair.tcl flow/top_r
                  flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl \
                  flow/top_eco.tcl flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl
 TOP_HOOKS     := $(filter-out $(TOP_LATE),$(wildcard flow/top_*.tcl)) flow/top_pins.order \
-                 flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl
+                 flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl \
+                 flow/spare_cells.tcl flow/spare_members.tcl
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(PROJECT_ROOT)/flow/nbldpc_top.mk \

@@ -323,11 +323,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     verdict [expr {$fault eq "" && $length > 0 && $length <= $chain_max}] chain_$chain "$length flops$fault"
 }
 
+# Spare flops (spare_*) stay off the chains, so that the chain lengths
+# hold. A metal-only change that uses one rewires a chain to scan it.
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    incr scan_flops
 }
-verdict [expr {$scan_flops > 0 && [dict size $chained] == $scan_flops}] chain_cover "[dict size $chained] of $scan_flops scan flops in chains"
+verdict [expr {$scan_flops > 0 && [dict size $chained] == $scan_flops}] chain_cover \
+    "[dict size $chained] of $scan_flops scan flops in chains, $spare_flops spare flops left out"
 
 set plain_flops [llength [lmap inst $cells {expr {[regexp {^sg13g2_dfrbpq?_} [[$inst getMaster] getName]] ? $inst : [continue]}}]]
 verdict [expr {$plain_flops == 0}] full_scan "$plain_flops flip-flops without scan"

@@ -8,10 +8,12 @@ BUSBITCHARS "[]" ;
 DESIGN nbldpc_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;
-COMPONENTS 3 ;
+COMPONENTS 5 ;
     - u_edge_store.u_edge_ram0 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 20000 700000 ) N ;
     - u_edge_store.u_edge_ram1 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 20000 400000 ) N ;
     - u_edge_store.u_edge_ram2 RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 20000 100000 ) N ;
+    - u_stray_flop sg13g2_sdfrbpq_1 + PLACED ( 600000 600000 ) N ;
+    - spare_00_dff0 sg13g2_sdfrbpq_1 + PLACED ( 600000 620000 ) N ;
 END COMPONENTS
 PINS 4 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
