@@ -14,7 +14,8 @@ TOP_HANDOFF_CHECK   := $(TOP_BUILD)/handoff_check
 HANDOFF_FAILS       := $(BUILD)/tests/handoff_fails
 HANDOFF_TECH_LEF    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 HANDOFF_SCRIPTS     := flow/handoff_common.tcl flow/handoff_check_lef.tcl flow/handoff_check_lib.tcl \
-                       flow/handoff_check_netlist.tcl flow/handoff_check_sdc.tcl flow/handoff_check_gds.py
+                       flow/handoff_check_netlist.tcl flow/handoff_check_sdc.tcl flow/handoff_check_gds.py \
+                       flow/handoff_spare_map.tcl flow/handoff_check_spares.tcl flow/spare_members.tcl
 
 # Largest difference, in ns, between a time under the stand-alone SDC
 # and under the project's, which write_sdc rounds to 1e-6 ns.
@@ -50,6 +51,11 @@ check_lib = CHECK_LIB=$(1) CHECK_CORNER=$(2) BLOCK_FILE=$(3) CHECK_SDC=$(4) \
             $(call layout_script,flow/handoff_check_lib.tcl,$(5)); \
             tail -1 $(5); $(call read_clean,$(5))
 
+# $(call check_spares,MAP,NETLIST,LEFS,LIBRARIES,BLOCK,LOG)
+check_spares = SPARE_MAP=$(1) CHECK_NETLIST=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" BLOCK_FILE=$(5) \
+               $(call layout_script,flow/handoff_check_spares.tcl,$(6)); \
+               tail -1 $(6); $(call read_clean,$(6))
+
 # $(call check_sdc,ROLE,SDC,LIBRARIES,VIEWS_STEM,BLOCK,DIR,LOG)
 # The reference role times the project's SDC and keeps its measures in
 # DIR, which the hand-off role then compares.
@@ -62,22 +68,25 @@ check_sdc = CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).
 # Hand-off of one level
 # --------------------------------------------------------------
 
-# $(call handoff,DESIGN,VIEWS,GDS,OUT,CHECK,SLOW_LIBRARIES,CORNERS,LEFS)
-# The views are copied beside the GDS, every file must be there, and
-# each is read back by the tool that takes it in.
+# $(call handoff,DESIGN,VIEWS,GDS,OUT,CHECK,SLOW_LIBRARIES,CORNERS,LEFS,FINAL_DB)
+# The views are copied beside the GDS with the spare map written from
+# the final database, every file must be there, and each is read back
+# by the tool that takes it in.
 define handoff
 rm -rf $(4) $(5)
 mkdir -p $(4) $(5)/func $(5)/shift
 cp $(foreach suffix,.lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(2)/$(1)$(suffix)) $(4)/
 cp $(3) $(4)/$(1).gds
+LAYOUT_DB=$(9) SPARE_MAP=$(4)/$(1).spares.tsv $(call layout_script,flow/handoff_spare_map.tcl,$(5)/spare_map.log)
 missing=; \
-for file in $(foreach suffix,.gds .lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
+for file in $(foreach suffix,.gds .lef .v .pg.v .spef .func.sdc .shift.sdc .spares.tsv $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
     test -s $$file || missing="$$missing $$file"; \
 done; \
 if [ -n "$$missing" ]; then echo "FAIL hand-off files missing:$$missing"; exit 1; fi
 $(call check_gds,$(4)/$(1).gds,$(2)/$(1).block,$(5)/gds.log)
 $(call check_lef,$(4)/$(1).lef,$(2)/$(1).block,$(5)/lef.log)
 $(call check_netlist,$(4)/$(1).pg.v,$(8),$(6),$(2)/$(1).block,$(5)/netlist.log)
+$(call check_spares,$(4)/$(1).spares.tsv,$(4)/$(1).v,$(8),$(6),$(2)/$(1).block,$(5)/spares.log)
 for corner in $(7); do \
     $(call check_lib,$(4)/$(1)_$$corner.lib,$$corner,$(2)/$(1).block,$(4)/$(1).func.sdc,$(5)/lib_$$corner.log); \
 done
@@ -85,27 +94,28 @@ for mode in func shift; do \
     $(call check_sdc,reference,constraints/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/reference.log); \
     $(call check_sdc,handoff,$(4)/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/handoff.log); \
 done
-grep -h -E '^(PASS|FAIL) ' $(5)/gds.log $(5)/lef.log $(5)/netlist.log $(5)/lib_*.log $(5)/*/handoff.log > $(5)/summary.txt.part
+grep -h -E '^(PASS|FAIL) ' $(5)/gds.log $(5)/lef.log $(5)/netlist.log $(5)/spares.log $(5)/lib_*.log $(5)/*/handoff.log > $(5)/summary.txt.part
 mv $(5)/summary.txt.part $(5)/summary.txt
 endef
 
 slice-handoff: $(SLICE_HANDOFF_CHECK)/summary.txt
 
 $(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(call content,$(SLICE_STAMPS),$(HANDOFF_SCRIPTS))
-	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS))
+	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS),$(SLICE_FINAL_DB))
 
 top-handoff: $(TOP_HANDOFF_CHECK)/summary.txt
 
 $(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS))
-	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS))
+	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS),$(TOP_ECO_FINAL_DB))
 
 # --------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------
 
 # The slice's functional SDC as the views once carried it, still
-# sourcing the sign-off helper, and a Liberty view cut short. Each
-# read-back must fail, with its own reason.
+# sourcing the sign-off helper, a Liberty view cut short, and a spare
+# map that lacks one spare flop. Each read-back must fail, with its own
+# reason.
 HANDOFF_BAD_SDC := tests/cases/handoff_bad_sdc/nbldpc_slice.func.sdc
 HANDOFF_BAD_LIB := tests/cases/handoff_bad_liberty/cut_short.awk
 
@@ -122,4 +132,11 @@ handoff-fails: $(SLICE_VIEW_LEF) $(HANDOFF_SCRIPTS) $(HANDOFF_BAD_SDC) $(HANDOFF
 	    echo "FAIL handoff-fails: the Liberty view cut short was passed"; exit 1; \
 	fi
 	grep -E '^\[ERROR ' $(HANDOFF_FAILS)/lib.log
-	echo "PASS handoff-fails: both bad inputs were refused"
+	LAYOUT_DB=$(SLICE_FINAL_DB) SPARE_MAP=$(HANDOFF_FAILS)/full.spares.tsv \
+	    $(call layout_script,flow/handoff_spare_map.tcl,$(HANDOFF_FAILS)/spare_map.log)
+	grep -v '^spare_00_dff0	' $(HANDOFF_FAILS)/full.spares.tsv > $(HANDOFF_FAILS)/nbldpc_slice.spares.tsv
+	if ( $(call check_spares,$(HANDOFF_FAILS)/nbldpc_slice.spares.tsv,$(SLICE_VIEWS)/nbldpc_slice.v,$(SLICE_CELL_LEFS),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/spares.log) ) > /dev/null; then \
+	    echo "FAIL handoff-fails: the spare map without spare_00_dff0 was passed"; exit 1; \
+	fi
+	grep -E '^FAIL netlist spares in the map, missing: spare_00_dff0$$' $(HANDOFF_FAILS)/spares.log
+	echo "PASS handoff-fails: all three bad inputs were refused"

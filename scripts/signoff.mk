@@ -6,7 +6,8 @@
 # libraries and tool macros it uses.
 
 .PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
-        slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff
+        slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff \
+        slice-spares top-spares spares-fails
 
 OWN_CHECKS    := build/own_checks
 MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -200,6 +201,43 @@ clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_tru
 	@echo "PASS clock-layers-fails: the Metal2 trunk and the taper were found"
 
 # --------------------------------------------------------------
+# Spare cells of the final databases
+# --------------------------------------------------------------
+
+# Reach from any row position to a full cluster, in um
+SLICE_SPARE_REACH := 150
+TOP_SPARE_REACH   := 200
+
+# $(call spares,LEVEL,DATABASE,RECORD,REACH)
+spares = mkdir -p $(OWN_CHECKS)/spares_$(1); \
+         status=0; \
+         $(call own_session,scripts/spare_check.tcl,$(OWN_CHECKS)/spares_$(1)/run.log,\
+             LAYOUT_DB=$(2) SPARE_RECORD=$(3) SPARE_REACH=$(4) REPORT_DIR=$(OWN_CHECKS)/spares_$(1)); \
+         exit $$status
+
+slice-spares: scripts/spare_check.tcl flow/spare_members.tcl
+	$(call spares,slice,$(SLICE_FINAL_DB),$(SLICE_LAYOUT)/spare_places.txt,$(SLICE_SPARE_REACH))
+
+top-spares: scripts/spare_check.tcl flow/spare_members.tcl
+	$(call spares,top,$(TOP_ECO_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH))
+
+# A copy of the final slice without the cluster spare_05 must fail.
+spares-fails: scripts/spare_check.tcl tests/cases/spares_cluster_removed/remove_cluster.tcl
+	rm -rf $(OWN_CHECKS)/spares_fails
+	mkdir -p $(OWN_CHECKS)/spares_fails
+	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/spares_fails/cluster_removed.odb \
+	    $(call layout_script,tests/cases/spares_cluster_removed/remove_cluster.tcl,$(OWN_CHECKS)/spares_fails/build.log)
+	if LAYOUT_DB=$(OWN_CHECKS)/spares_fails/cluster_removed.odb SPARE_RECORD=$(SLICE_LAYOUT)/spare_places.txt \
+	    SPARE_REACH=$(SLICE_SPARE_REACH) REPORT_DIR=$(OWN_CHECKS)/spares_fails \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/spare_check.tcl \
+	    > $(OWN_CHECKS)/spares_fails/run.log 2>&1; then \
+	    echo "FAIL spares-fails: the database without spare_05 passed"; exit 1; \
+	fi
+	grep -h '^fault: spare_05_dff0 was placed and is gone' $(OWN_CHECKS)/spares_fails/run.log
+	grep -h '^FAIL spares: ' $(OWN_CHECKS)/spares_fails/run.log
+	@echo "PASS spares-fails: the removed cluster was found"
+
+# --------------------------------------------------------------
 # Pictures of the clock landings
 # --------------------------------------------------------------
 
@@ -262,11 +300,11 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
 
 SIGNOFF_BUILD  := slice-views slice-gds top-gds
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
-                  slice-check top-check final-scan-sim xcheck readme-figures
+                  slice-check top-check slice-spares top-spares final-scan-sim xcheck readme-figures
 
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
-SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails
+SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)
