@@ -15,6 +15,7 @@ include flow/handoff.mk
 include tools/checks.mk
 include scripts/signoff.mk
 include scripts/integration.mk
+include scripts/decks.mk
 
 .PHONY: all ci model check-model lock bench mutants coverage early signoff handoff clean
 

@@ -2,41 +2,7 @@
 # nbldpc_top.toml   decoder top sign-off configuration
 # ==============================================================
 
-include = "signoff/nbldpc_top.limits.toml"
-design  = "design.json"
-
-# The top's die is 9.5 mm2 with the four slices drawn in its GDS, so
-# every tool gets three times its usual time-out.
-patience = 3
-
-[files]
-synth = "build/nbldpc_top/synth/synth.v"
-def   = "build/nbldpc_top/final.def"
-gds   = "build/nbldpc_top/final.gds"
-
-# --------------------------------------------------------------
-# Corners and macros
-# --------------------------------------------------------------
-
-[[corner]]
-name = "aged_slow_1p08V_125C"
-lib  = ["build/grade/sg13g2_stdcell_aged_slow_1p08V_125C.lib"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "nbldpc_slice"
-lef  = "build/nbldpc_slice/views/nbldpc_slice.lef"
-gds  = "build/nbldpc_slice/final.gds"
-lib  = { aged_slow_1p08V_125C = "build/nbldpc_slice/views/nbldpc_slice_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "build/nbldpc_slice/views/nbldpc_slice_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/nbldpc_slice/views/nbldpc_slice_fast_1p32V_m40C.lib" }
-
-# The kit ships the SRAM's fast view at -55 C only, so the fast corner
-# takes it, which is the slightly faster of the two for hold.
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_2P_256x32_c2_bm_bist_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+include = "signoff/nbldpc_top.base.toml"
 
 # --------------------------------------------------------------
 # Decks
@@ -46,166 +12,3 @@ lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_2P_256x32_c2_bm_bist_age
 # left out, as a release run leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
-
-# --------------------------------------------------------------
-# Port budgets
-# --------------------------------------------------------------
-
-# Scan ports carry no functional data, yet sign-off wants a budget in
-# every mode. A tenth of the core period outside leaves the slices' chain
-# outputs room to cross the die to the west edge.
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-modes      = ["func"]
-input_pct  = [0.0, 10.0]
-output_pct = [0.0, 10.0]
-
-# --------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/nbldpc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/nbldpc_top.shift.sdc"]
-
-# --------------------------------------------------------------
-# Scan
-# --------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are inserted by the layout flow after synthesis"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_framer"]
-reason = "lockup latch where the top's scan chain passes from the core clock to the framer clock"
-
-# --------------------------------------------------------------
-# Power feeds
-# --------------------------------------------------------------
-
-# The grid is fed where its TopMetal2 straps meet the east and west edges.
-[power]
-sources.VDD = [
-    ["TopMetal2", 1.0, 142.68],
-    ["TopMetal2", 1.0, 262.68],
-    ["TopMetal2", 1.0, 382.68],
-    ["TopMetal2", 1.0, 502.68],
-    ["TopMetal2", 1.0, 622.68],
-    ["TopMetal2", 1.0, 742.68],
-    ["TopMetal2", 1.0, 862.68],
-    ["TopMetal2", 1.0, 982.68],
-    ["TopMetal2", 1.0, 1102.68],
-    ["TopMetal2", 1.0, 1222.68],
-    ["TopMetal2", 1.0, 1342.68],
-    ["TopMetal2", 1.0, 1462.68],
-    ["TopMetal2", 1.0, 1582.68],
-    ["TopMetal2", 1.0, 1702.68],
-    ["TopMetal2", 1.0, 1822.68],
-    ["TopMetal2", 1.0, 1942.68],
-    ["TopMetal2", 1.0, 2062.68],
-    ["TopMetal2", 4365.56, 142.68],
-    ["TopMetal2", 4365.56, 262.68],
-    ["TopMetal2", 4365.56, 382.68],
-    ["TopMetal2", 4365.56, 502.68],
-    ["TopMetal2", 4365.56, 622.68],
-    ["TopMetal2", 4365.56, 742.68],
-    ["TopMetal2", 4365.56, 862.68],
-    ["TopMetal2", 4365.56, 982.68],
-    ["TopMetal2", 4365.56, 1102.68],
-    ["TopMetal2", 4365.56, 1222.68],
-    ["TopMetal2", 4365.56, 1342.68],
-    ["TopMetal2", 4365.56, 1462.68],
-    ["TopMetal2", 4365.56, 1582.68],
-    ["TopMetal2", 4365.56, 1702.68],
-    ["TopMetal2", 4365.56, 1822.68],
-    ["TopMetal2", 4365.56, 1942.68],
-    ["TopMetal2", 4365.56, 2062.68],
-]
-sources.VSS = [
-    ["TopMetal2", 1.0, 82.68],
-    ["TopMetal2", 1.0, 202.68],
-    ["TopMetal2", 1.0, 322.68],
-    ["TopMetal2", 1.0, 442.68],
-    ["TopMetal2", 1.0, 562.68],
-    ["TopMetal2", 1.0, 682.68],
-    ["TopMetal2", 1.0, 802.68],
-    ["TopMetal2", 1.0, 922.68],
-    ["TopMetal2", 1.0, 1042.68],
-    ["TopMetal2", 1.0, 1162.68],
-    ["TopMetal2", 1.0, 1282.68],
-    ["TopMetal2", 1.0, 1402.68],
-    ["TopMetal2", 1.0, 1522.68],
-    ["TopMetal2", 1.0, 1642.68],
-    ["TopMetal2", 1.0, 1762.68],
-    ["TopMetal2", 1.0, 1882.68],
-    ["TopMetal2", 1.0, 2002.68],
-    ["TopMetal2", 1.0, 2122.68],
-    ["TopMetal2", 4365.56, 82.68],
-    ["TopMetal2", 4365.56, 202.68],
-    ["TopMetal2", 4365.56, 322.68],
-    ["TopMetal2", 4365.56, 442.68],
-    ["TopMetal2", 4365.56, 562.68],
-    ["TopMetal2", 4365.56, 682.68],
-    ["TopMetal2", 4365.56, 802.68],
-    ["TopMetal2", 4365.56, 922.68],
-    ["TopMetal2", 4365.56, 1042.68],
-    ["TopMetal2", 4365.56, 1162.68],
-    ["TopMetal2", 4365.56, 1282.68],
-    ["TopMetal2", 4365.56, 1402.68],
-    ["TopMetal2", 4365.56, 1522.68],
-    ["TopMetal2", 4365.56, 1642.68],
-    ["TopMetal2", 4365.56, 1762.68],
-    ["TopMetal2", 4365.56, 1882.68],
-    ["TopMetal2", 4365.56, 2002.68],
-    ["TopMetal2", 4365.56, 2122.68],
-]
-
-# --------------------------------------------------------------
-# Crossings
-# --------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_hd_buffer.req", "u_output.ack", "u_output.done"]
-reason = "levels of the output hand-off, each through a two-flop synchronizer in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_hd_buffer.gen_pair[*].gen_index[*].even_symbol", "u_hd_buffer.gen_pair[*].gen_index[*].odd_symbol", "u_hd_buffer.status"]
-to     = ["u_output.out_data"]
-reason = "decisions and status are held unchanged from req until done, and the output unit reads them only while its synchronized req is high"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-modes  = ["func"]
-reason = "core reset, released by the top's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_framer_n"]
-to     = ["u_framer_reset_sync.first_stage", "u_framer_reset_sync.second_stage"]
-modes  = ["func"]
-reason = "framer reset, released by the output unit's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n"]
-to     = ["u_slice*.rst_core_n"]
-modes  = ["func"]
-reason = "each slice releases the raw core reset through its own two-flop synchronizer, checked at the slice's level"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_framer_n"]
-modes  = ["shift"]
-reason = "in scan mode scan_mode bypasses the reset synchronizers so that the tester controls the resets"
