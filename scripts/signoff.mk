@@ -7,7 +7,7 @@
 
 .PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
         slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff \
-        slice-spares top-spares spares-fails
+        slice-spares top-spares spares-fails spare-pictures
 
 OWN_CHECKS    := build/own_checks
 MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -236,6 +236,18 @@ spares-fails: scripts/spare_check.tcl tests/cases/spares_cluster_removed/remove_
 	grep -h '^fault: spare_05_dff0 was placed and is gone' $(OWN_CHECKS)/spares_fails/run.log
 	grep -h '^FAIL spares: ' $(OWN_CHECKS)/spares_fails/run.log
 	@echo "PASS spares-fails: the removed cluster was found"
+
+# The pictures are generated from the hand-off GDS and spare maps of a
+# build folder and committed.
+SPARE_PICTURE_BUILD ?= build
+
+spare-pictures: scripts/spare_picture.py
+	python3 scripts/spare_picture.py --gds $(SPARE_PICTURE_BUILD)/nbldpc_slice/handoff/nbldpc_slice.gds \
+	    --spares $(SPARE_PICTURE_BUILD)/nbldpc_slice/handoff/nbldpc_slice.spares.tsv \
+	    --out doc/images/spares_nbldpc_slice.png --width 600
+	python3 scripts/spare_picture.py --gds $(SPARE_PICTURE_BUILD)/nbldpc_top/handoff/nbldpc_top.gds \
+	    --spares $(SPARE_PICTURE_BUILD)/nbldpc_top/handoff/nbldpc_top.spares.tsv \
+	    --out doc/images/spares_nbldpc_top.png --width 1000 --grow 15
 
 # --------------------------------------------------------------
 # Pictures of the clock landings
