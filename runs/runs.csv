@@ -46,3 +46,6 @@ s19,nbldpc_slice,sign-off PASS (release 1.1 build of 8f49ff4),0.159,0.00,0.096,,
 s20,nbldpc_top,sign-off PASS (release 1.1 build of 8f49ff4),0.144,0.00,0.101,,0,620585,,s19_release11.rst
 s21,nbldpc_slice,sign-off PASS (--release on the release 1.1 build),0.159,0.00,0.096,,0,600372,,s19_release11.rst
 s22,nbldpc_top,sign-off PASS (--release on the release 1.1 build),0.144,0.00,0.101,,0,620585,,s19_release11.rst
+s23,nbldpc_slice,sign-off PASS (--record on the layouts of 7bd30c5 with spares),0.286,0.00,0.100,,0,600624,,e01_spare_cells.rst
+s24,nbldpc_top,sign-off PASS (--record on the layouts of 7bd30c5 with spares),0.117,0.00,0.100,,0,634592,,e01_spare_cells.rst
+e02,both,setup paths traced from release 1.0 to 1.2,,,,,,,,e02_setup_trace.rst
