@@ -14,7 +14,9 @@ and pin counts against the floorplan, timing budgets across the slice boundary a
 clock and power plans, and the design's own hazards at resets, clock crossings and stream boundaries.
 They recomputed its budgets and reported only faults that they could show with a failing case. Rows
 R1 to R9 are the result after duplicates were merged. A second reading of the plan gave rows R10 and
-R11. The plan was fixed for every row, and the specification describes the fixed design.
+R11. The plan was fixed for every row, and the specification describes the fixed design. The plan's
+section on spare cells and metal-only changes, added for release 1.2, was read in the same way and
+gave rows S1 to S5.
 
 The budgets that were recomputed and found within their limits are the row degrees of the base
 matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
@@ -122,3 +124,45 @@ and s04 are the whole sign-off runs recorded in runs/.
      - Coefficients per edge, and a search for low-weight codewords in the model that proves the
        minimum distance before the tables are frozen.
      - ``model/test_model.py``, ``model/gen_code.py``
+   * - S1
+     - Spare flops with their clock pins tied low are registers that no clock reaches. The placed-layout
+       check of unclocked register pins and sign-off's constrained check then fail at both levels.
+     - high
+     - Spare flops are sinks of the clock tree on leaf nets of the core clock. The clusters are held by
+       fixed placement, because dont_touch on a flop stops the tree builder.
+     - placed-layout constraint check of both levels (make slice-place, make top-place), sign-off's
+       constrained, clocks and slack checks in runs s25 and s26, own spare check (make slice-spares,
+       make top-spares)
+   * - S2
+     - A later change that hangs a spare flop on a full leaf makes nine sinks against the fanout limit
+       of 8, and a spare clock gate on a trunk needs a double-width landing that a metal-only change
+       cannot make room for.
+     - high
+     - Spare flops are tree sinks from the start. The cluster holds no clock gate, and an enable is
+       made with the spare MUX2 as a hold multiplexer.
+     - sign-off's electrical check and the clock-layer reports of both levels in the release 1.2 build,
+       and the spare maps, which list no clock gate (run e01)
+   * - S3
+     - Clusters placed before the clock tree make a new tree, landing, repair and fill, so no release
+       1.1 figure carries over, and the landing sites do not exist yet when the clusters are placed.
+     - high
+     - Release 1.2 is a new layout and is signed off in full. The landing step takes the spares as
+       fixed obstacles, and a trunk fault against a macro is routed again around a temporary
+       obstruction.
+     - landing logs of both passes and the clock-layer reports (run e01), whole sign-off of both levels
+       in runs s25 to s28
+   * - S4
+     - A metal-only change in a slice changes its timing views, on which the top's synthesis and
+       placement depend, so make rebuilds the top and its base layers change.
+     - high
+     - A changed slice enters the top by an ECO on the top's released database, with its base layers
+       held, and never by a rebuild of the top.
+     - the integration notes (section on metal-only changes); the later metal-only change, with
+       sign-off's frozen check holding the base layers, is not made in release 1.2
+   * - S5
+     - The project's floorplan and scan checks require every flop with a scan pin to be on a chain, so
+       the unchained spare flops fail them at every landing and in make signoff.
+     - medium
+     - Those checks leave out instances named spare_*, with the reason beside the rule.
+     - floorplan checks of both levels (make slice-check, make top-check) and the failing floorplan case,
+       which holds an unchained flop beside a spare one (make check-floorplan-fails)

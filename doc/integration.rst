@@ -307,6 +307,61 @@ count stays, are given in the same section.
    :start-after: .. part cells
    :end-before: .. end cells
 
+=====================================
+Spare cells and metal-only changes
+=====================================
+
+Both levels carry spare cells in their base layers, so that a logic fault found after the base
+layers are made can be mended by a change of the metal and via masks alone. The spares stand in
+clusters of 19 cells, whose contents are listed in the following table.
+
+==================  =====  ==========================================================
+Cell                Count  Inputs held by
+==================  =====  ==========================================================
+sg13g2_sdfrbpq_1    2      tie-low cells (D, SCD, SCE), tie-high cell (RESET_B)
+sg13g2_nand2_1      2      tie-low cells
+sg13g2_nor2_1       2      tie-low cells
+sg13g2_inv_1        2      tie-low cells
+sg13g2_xor2_1       1      tie-low cells
+sg13g2_xnor2_1      1      tie-low cells
+sg13g2_mux2_1       1      tie-low cells
+sg13g2_a21oi_1      1      tie-low cells
+sg13g2_o21ai_1      1      tie-low cells
+sg13g2_buf_4        1      tie-low cells
+sg13g2_tielo        4      drives at most 8 spare inputs
+sg13g2_tiehi        1      drives the two RESET_B pins
+==================  =====  ==========================================================
+
+Every spare output is open. The spare flops' clock pins are sinks of the core clock tree on leaf
+nets, so a change that uses a spare flop adds no clock load and needs no new clock wire. The cluster
+has no clock gate, and an enabled register is made with the spare MUX2 as a hold multiplexer. The
+spare flops are on no scan chain, so the chains keep 6 x 745 flops in the slice and 6 x 957 at the
+top. A spare flop that a change uses is scanned only if the change also rewires a chain, which
+must stay within 1,000 flops.
+
+The clusters stand on a regular grid, as given in the following table. The reach is the largest
+distance, in a straight line, from any standard-cell row position to the centre of a full cluster.
+
+================  ========  =====  ==============================================================  =========
+Level             Clusters  Cells  Areas                                                           Reach
+================  ========  =====  ==============================================================  =========
+``nbldpc_slice``  36        684    pipeline area (5 x 5), south channel (5), beside the SRAMs (6)  140.6 um
+``nbldpc_top``    43        817    north band below the channel SRAMs (14 x 2), above them (7),    193.6 um
+                                   west and east of them (4 each)
+================  ========  =====  ==============================================================  =========
+
+The clusters are placed after global placement, before the clock tree, with fixed placement. No
+later step moves, resizes or removes a spare, and the flow checks this against the placement record
+on each final database. The instance names begin with ``spare_``. The spare map of each level
+(``*.spares.tsv`` in the hand-off folder) gives every spare's instance, cell, lower-left corner in
+um and orientation.
+
+A metal-only change starts from the released database of the level and keeps its base layers, fill
+included. It may only rewire spares and existing cells. A change inside a slice changes the slice's
+timing views, so the top takes the changed slice by an ECO on the top's released database, with the
+top's base layers held as well, and never by a new synthesis or placement of the top. No such change
+has been made yet.
+
 =================
 Known limitations
 =================
@@ -350,6 +405,7 @@ Level             View                       Path
 ``nbldpc_slice``  Parasitics (SPEF)          ``build/nbldpc_slice/handoff/nbldpc_slice.spef``
 ``nbldpc_slice``  Constraints, func mode     ``build/nbldpc_slice/handoff/nbldpc_slice.func.sdc``
 ``nbldpc_slice``  Constraints, shift mode    ``build/nbldpc_slice/handoff/nbldpc_slice.shift.sdc``
+``nbldpc_slice``  Spare map                  ``build/nbldpc_slice/handoff/nbldpc_slice.spares.tsv``
 ``nbldpc_top``    GDS                        ``build/nbldpc_top/handoff/nbldpc_top.gds``
 ``nbldpc_top``    LEF abstract               ``build/nbldpc_top/handoff/nbldpc_top.lef``
 ``nbldpc_top``    Liberty, aged slow corner  ``build/nbldpc_top/handoff/nbldpc_top_aged_slow_1p08V_125C.lib``
@@ -360,6 +416,7 @@ Level             View                       Path
 ``nbldpc_top``    Parasitics (SPEF)          ``build/nbldpc_top/handoff/nbldpc_top.spef``
 ``nbldpc_top``    Constraints, func mode     ``build/nbldpc_top/handoff/nbldpc_top.func.sdc``
 ``nbldpc_top``    Constraints, shift mode    ``build/nbldpc_top/handoff/nbldpc_top.shift.sdc``
+``nbldpc_top``    Spare map                  ``build/nbldpc_top/handoff/nbldpc_top.spares.tsv``
 ================  =========================  ====================================================================
 
 The corners are the aged slow corner (``aged_slow_1p08V_125C``), the typical corner
