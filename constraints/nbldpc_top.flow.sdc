@@ -19,3 +19,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # outside delay, their buffer trees are kept within one core period.
 set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
+
+# --------------------------------------------------------------
+# Core reset into the slices
+# --------------------------------------------------------------
+
+# In shift, rst_core_n runs on inside each slice to every reset pin,
+# which takes about 4.6 ns at the aged slow corner with the recovery
+# time, and flat timing bounds the whole path by one core period. The
+# slice's Liberty view has no check at its rst_core_n pin, so the top's
+# share is bounded here, to leave the slice its part and 0.35 ns.
+set_max_delay 2.4 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
