@@ -31,7 +31,7 @@ final database.
 The figures below come from the layouts of this change, built with 8
 threads: the spare check of ``make slice-spares`` and ``make
 top-spares``, the floorplan checks, and the sign-off runs s23 (slice)
-and s24 (top) with ``--record``.
+and s25 (top) with ``--record``.
 
 =================================  ======================  ======================
 Figure                             Slice                   Top
@@ -39,7 +39,7 @@ Figure                             Slice                   Top
 Clusters, full                     36 of 36                43 of 43
 Spare cells                        684                     817
 Spare cell area                    10,190 um2              12,171 um2
-Share of placed cells              1.82% of 37,519         2.46% of 33,245
+Share of placed cells              1.82% of 37,519         2.46% of 33,185
 Grid                               5 x 5 pipeline area,    14 x 2 below the
                                    5 south channel,        channel SRAMs, 7 above
                                    3 + 3 beside the SRAMs  them, 4 + 4 beside them
@@ -52,13 +52,16 @@ Spares moved since placement       0                       0
 The share at the top is above the plan's 1 to 2%, because the north
 band needs three lines of clusters to bring every row position within
 200 um. Counted against all the placed cells of the decoder (the top
-and four slices), the spares are 0.87% (3,553 of 183,321 cells).
+and four slices), the spares are 0.87% (3,553 of 183,261 cells).
 
 3. Sign-off of the new layouts
 ==============================
 
-The whole sign-off of each level passed (s23, s24), on the layouts of
-commit 7bd30c5. The structure,
+The whole sign-off of each level passed: s23 on the slice of commit
+7bd30c5, and s25 on the top of commit f831cc6, whose layout constraints
+bound the top's share of the shift-mode reset into the slices (run s24,
+on the earlier top, passed sign-off but failed flat timing in shift by
+1.754 ns). The structure,
 equivalence and RTL checks, run first with ``--only`` on the placed
 slice with spares, passed with no [[allow]] or [[inserted]] entry for the
 spares: the unloaded spare cells are neither a structure fault nor a
@@ -66,27 +69,27 @@ difference from the RTL. The constrained and clocks checks need routed
 nets and were judged in the whole runs.
 
 The table compares the figures of release 1.1 (runs s19 and s20) with
-those of the layouts with spares (s23 and s24).
+those of the layouts with spares (s23 and s25).
 
 =====================================  ===========  ===========  ===========  ===========
 Figure                                 Slice 1.1    Slice 1.2    Top 1.1      Top 1.2
 =====================================  ===========  ===========  ===========  ===========
-Setup slack, aged slow / typ / fast    +0.159 /     +0.286 /     +0.144 /     +0.117 /
-                                       +1.948 /     +1.740 /     +2.780 /     +2.762 /
-                                       +2.401 ns    +2.246 ns    +3.143 ns    +3.125 ns
-Hold slack, aged slow / typ / fast     +0.327 /     +0.268 /     +0.246 /     +0.248 /
-                                       +0.210 /     +0.190 /     +0.196 /     +0.184 /
-                                       +0.096 ns    +0.100 ns    +0.101 ns    +0.100 ns
+Setup slack, aged slow / typ / fast    +0.159 /     +0.286 /     +0.144 /     +0.132 /
+                                       +1.948 /     +1.740 /     +2.780 /     +2.759 /
+                                       +2.401 ns    +2.246 ns    +3.143 ns    +3.122 ns
+Hold slack, aged slow / typ / fast     +0.327 /     +0.268 /     +0.246 /     +0.261 /
+                                       +0.210 /     +0.190 /     +0.196 /     +0.186 /
+                                       +0.096 ns    +0.100 ns    +0.101 ns    +0.094 ns
 Fanout, worst pin (limit 8)            8            8            8            8
 Clock pin slew, slow corner (own)      0.279 ns     0.274 ns     0.362 ns     0.398 ns
 Clock-layer report (own)               259 of 259   253 of 253   506 of 506   527 of 527
-Placed cells                           37,469       37,519       32,129       33,245
-Cell area                              600,372 um2  600,624 um2  620,585 um2  634,592 um2
+Placed cells                           37,469       37,519       32,129       33,185
+Cell area                              600,372 um2  600,624 um2  620,585 um2  633,688 um2
 Utilization, placed (own floorplan)    46.1%        46.9%        n/a          n/a
-Wire length                            1.992 m      1.994 m      4.073 m      4.219 m
+Wire length                            1.992 m      1.994 m      4.073 m      4.217 m
 Power on the workload                  38.85 mW     39.20 mW     199.5 mW     201.9 mW
-Leakage power                          8.09 uW      7.96 uW      8.67 uW      8.82 uW
-IR drop, static                        0.087%       0.044%       0.574%       0.587%
+Leakage power                          8.09 uW      7.96 uW      8.67 uW      8.80 uW
+IR drop, static                        0.087%       0.044%       0.574%       0.583%
 =====================================  ===========  ===========  ===========  ===========
 
 The spares' own leakage, summed from the library, is 3.4 nW a cluster at

@@ -47,5 +47,6 @@ s20,nbldpc_top,sign-off PASS (release 1.1 build of 8f49ff4),0.144,0.00,0.101,,0,
 s21,nbldpc_slice,sign-off PASS (--release on the release 1.1 build),0.159,0.00,0.096,,0,600372,,s19_release11.rst
 s22,nbldpc_top,sign-off PASS (--release on the release 1.1 build),0.144,0.00,0.101,,0,620585,,s19_release11.rst
 s23,nbldpc_slice,sign-off PASS (--record on the layouts of 7bd30c5 with spares),0.286,0.00,0.100,,0,600624,,e01_spare_cells.rst
-s24,nbldpc_top,sign-off PASS (--record on the layouts of 7bd30c5 with spares),0.117,0.00,0.100,,0,634592,,e01_spare_cells.rst
+s24,nbldpc_top,sign-off PASS (--record on the top of 7bd30c5; flat timing failed in shift),0.117,0.00,0.100,,0,634592,,e01_spare_cells.rst
 e02,both,setup paths traced from release 1.0 to 1.2,,,,,,,,e02_setup_trace.rst
+s25,nbldpc_top,sign-off PASS (--record on the top of f831cc6 with spares),0.132,0.00,0.094,,0,633688,,e01_spare_cells.rst

@@ -16,17 +16,17 @@ nbldpc_slice,timed_endpoints,23023
 nbldpc_slice,wire_length_um,1.99443e+06
 nbldpc_top,aspect_ratio,1.99973
 nbldpc_top,bench_frame_cycles,3100
-nbldpc_top,cell_area_um2,634592
+nbldpc_top,cell_area_um2,633688
 nbldpc_top,coded_mbps,44.9418
 nbldpc_top,core_area_um2,9.2559e+06
 nbldpc_top,die_area_um2,9.53473e+06
 nbldpc_top,excepted_endpoints,620
 nbldpc_top,exceptions,11
-nbldpc_top,hold_slack_ns,0.0999
+nbldpc_top,hold_slack_ns,0.094141
 nbldpc_top,max_delays_ns,7.35
 nbldpc_top,period_ns,7.35
-nbldpc_top,power_mw,201.896
-nbldpc_top,setup_slack_ns,0.117292
+nbldpc_top,power_mw,201.871
+nbldpc_top,setup_slack_ns,0.132331
 nbldpc_top,synth_cells,21146
 nbldpc_top,timed_endpoints,31671
-nbldpc_top,wire_length_um,4.2187e+06
+nbldpc_top,wire_length_um,4.21701e+06

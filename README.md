@@ -23,30 +23,31 @@ failing test.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the release build of commit 8f49ff4: the whole sign-off runs s19 (slice) and s20 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/.
+The table gives each target with the figure measured at each level. Every figure comes from the layouts with spare cells of commit f831cc6: the whole sign-off runs s23 (slice) and s25 (top), recorded with `--record`, and, in the rows marked "own", the project's own checks on those layouts. The runs are recorded in runs/ (records e01 and e02).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, aged slow corner, func | >= 0 ns | +0.159 ns | +0.144 ns | sign-off |
-| Hold slack, slow / fast corner | >= 0 ns | +0.327 / +0.096 ns | +0.246 / +0.101 ns | sign-off |
-| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.143 ns, hold +0.076 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
-| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.276 ns from the mean (aged slow corner) | own, clock-skew |
-| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.279 ns | 0.362 ns | own, clock-slew |
-| Clock nets above the leaves on their layers at double width | no exception | met: 259 of 259 nets (0.0 um narrow, 0.0 um off the layers) | met: 506 of 506 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
-| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.087% | 0.574% | sign-off; own ir-sum: 0.629% summed |
+| Setup slack, aged slow corner, func | >= 0 ns | +0.286 ns | +0.132 ns | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.268 / +0.100 ns | +0.261 / +0.094 ns | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.133 ns, hold +0.056 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
+| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.160 ns from the mean (aged slow corner) | own, clock-skew |
+| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.274 ns | 0.398 ns | own, clock-slew |
+| Clock nets above the leaves on their layers at double width | no exception | met: 253 of 253 nets (0.0 um narrow, 0.0 um off the layers) | met: 527 of 527 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
+| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.044% | 0.583% | sign-off; own ir-sum: 0.625% summed |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
-| Utilization, placed cells over core less macros | 46% | 46.1% placed | n/a | own, floorplan |
+| Utilization, placed cells over core less macros | 46% | 46.9% placed, spares included | n/a | own, floorplan |
 | Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
 | Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
 | Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,141 own | sign-off |
-| Cells, placed (estimate about 83,000 in all) | | 37,469 | 32,129 own; 182,005 in all | sign-off |
+| Cells, placed (estimate about 83,000 in all) | | 37,519 | 33,185 own; 183,261 in all | sign-off |
 | Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 6 x 957 | own, scan simulation |
 | Sustained rate at ten iterations | >= 30 Mb/s | n/a | 44.9 Mb/s (3,100 cycles a frame) | bench run test=workload |
-| Power on the workload | | 38.9 mW | 199.5 mW (159.6 mW of it in the SRAMs) | sign-off |
+| Spare cells | about 1 to 2% of placed cells, every row position within 150 um (slice) or 200 um (top) of a cluster | 36 clusters, 684 cells (1.8%), farthest 140.6 um | 43 clusters, 817 cells (2.5%), farthest 193.6 um | own, spares |
+| Power on the workload | | 39.2 mW | 201.9 mW (161.0 mW of it in the SRAMs) | sign-off |
 
 The placed count is sign-off's count of placed standard cells without fill, decap, tap cells and
-macros, so it includes the clock tree, repair buffers and tie cells; the top's own 32,129 and four
-slices of 37,469 make 182,005, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
+macros, so it includes the clock tree, repair buffers, tie cells and spare cells; the top's own
+33,185 and four slices of 37,519 make 183,261, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
 specification gives the breakdown (section 1) and why the lane count stays.
 
 ## Exit criteria
@@ -54,7 +55,7 @@ specification gives the breakdown (section 1) and why the lane count stays.
 | Criterion | State |
 |---|---|
 | 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s19, s20; with --release s21, s22) |
-| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 259 of 259 slice nets and 506 of 506 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run c03) |
+| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
