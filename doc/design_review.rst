@@ -131,7 +131,7 @@ and s04 are the whole sign-off runs recorded in runs/.
      - Spare flops are sinks of the clock tree on leaf nets of the core clock. The clusters are held by
        fixed placement, because dont_touch on a flop stops the tree builder.
      - placed-layout constraint check of both levels (make slice-place, make top-place), sign-off's
-       constrained, clocks and slack checks in runs s25 and s26, own spare check (make slice-spares,
+       constrained, clocks and slack checks in runs s26 and s27, own spare check (make slice-spares,
        make top-spares)
    * - S2
      - A later change that hangs a spare flop on a full leaf makes nine sinks against the fanout limit
@@ -150,7 +150,7 @@ and s04 are the whole sign-off runs recorded in runs/.
        fixed obstacles, and a trunk fault against a macro is routed again around a temporary
        obstruction.
      - landing logs of both passes and the clock-layer reports (run e01), whole sign-off of both levels
-       in runs s25 to s28
+       in runs s26 to s29
    * - S4
      - A metal-only change in a slice changes its timing views, on which the top's synthesis and
        placement depend, so make rebuilds the top and its base layers change.

@@ -375,10 +375,10 @@ following ones concern the chip.
 * Where the router reaches clock pins it narrows clock trunks to minimum width and jogs on lower
   metal. A landing step after routing redraws these pieces at full width over via stacks and moves
   a clock cell whose landing stays blocked; every trunk net of both levels meets the clock-layer
-  rule (run c03). One slice trunk meets it only after the step's second pass, so a change of the
-  layout near it can block its landing again, and the flow then stops at its trunk check.
-* Hold at the fast corner inside the block is +0.076 ns in flat timing of the top with its slices
-  (run s20).
+  rule (run e01), and the step's first pass settles every trunk. A change of the layout can still
+  block a landing, and the flow then stops at its trunk check.
+* Hold at the fast corner inside the block is +0.056 ns in flat timing of the top with its slices
+  (run s27).
 * The check node keeps the transform domain at 1/16 of a log2 step, so a check whose other three
   inputs are certain returns a metric of about 27 where an exact check node returns about 57.
   Decoding still converges in 2 to 5 iterations at 9.5 dB in the model.

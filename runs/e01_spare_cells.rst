@@ -81,7 +81,7 @@ Hold slack, aged slow / typ / fast     +0.327 /     +0.268 /     +0.246 /     +0
                                        +0.210 /     +0.190 /     +0.196 /     +0.186 /
                                        +0.096 ns    +0.100 ns    +0.101 ns    +0.094 ns
 Fanout, worst pin (limit 8)            8            8            8            8
-Clock pin slew, slow corner (own)      0.279 ns     0.274 ns     0.362 ns     0.398 ns
+Clock pin slew, slow corner (own)      0.279 ns     0.274 ns     0.362 ns     0.385 ns
 Clock-layer report (own)               259 of 259   253 of 253   506 of 506   527 of 527
 Placed cells                           37,469       37,519       32,129       33,185
 Cell area                              600,372 um2  600,624 um2  620,585 um2  633,688 um2

@@ -50,3 +50,7 @@ s23,nbldpc_slice,sign-off PASS (--record on the layouts of 7bd30c5 with spares),
 s24,nbldpc_top,sign-off PASS (--record on the top of 7bd30c5; flat timing failed in shift),0.117,0.00,0.100,,0,634592,,e01_spare_cells.rst
 e02,both,setup paths traced from release 1.0 to 1.2,,,,,,,,e02_setup_trace.rst
 s25,nbldpc_top,sign-off PASS (--record on the top of f831cc6 with spares),0.132,0.00,0.094,,0,633688,,e01_spare_cells.rst
+s26,nbldpc_slice,sign-off PASS (release 1.2 build of cec5a17),0.286,0.00,0.100,,0,600624,,s26_release12.rst
+s27,nbldpc_top,sign-off PASS (release 1.2 build of cec5a17),0.132,0.00,0.094,,0,633688,,s26_release12.rst
+s28,nbldpc_slice,sign-off PASS (--release on the release 1.2 build),0.286,0.00,0.100,,0,600624,,s26_release12.rst
+s29,nbldpc_top,sign-off PASS (--release on the release 1.2 build),0.132,0.00,0.094,,0,633688,,s26_release12.rst

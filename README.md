@@ -8,11 +8,15 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.1** is commit 8f49ff4, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s19 and s20 and the release runs s21 and s22, and every own check passing, the clock-layer reports of both levels included (record runs/s19_release11.rst). It meets the three exit criteria and is signed off. Its layouts are those of commit 855be59, whose clean build (s15 to s18, record runs/s15_release11.rst) renewed the recorded figures. The commits after 8f49ff4 change only documents, run records, the layout pictures and the default run names of the integration figures.
+**Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
+
+**Release 1.1** is commit 8f49ff4 (runs s19 to s22, record runs/s19_release11.rst), with the layouts of commit 855be59 (s15 to s18, record runs/s15_release11.rst).
 
 **Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
 
-Between the two releases (run c03): clock cells whose landing was blocked are moved to free landings after routing (7 cells of the slice, 26 moves of 1.4 to 24.8 um; 3 cells of the top, 7 moves of 1.4 um), and setup and hold are repaired on the routed layout after the moves (650 new or changed cells in the slice, 188 at the top). All trunk nets now meet the clock-layer rule (259 in the slice, 506 at the top). Setup slack fell from +0.272 to +0.159 ns in the slice and from +0.319 to +0.144 ns at the top; fast-corner hold rose from +0.013 to +0.096 ns in the slice and from +0.053 to +0.101 ns at the top. The slice has 475 more placed cells (37,469) and 0.3% more wire.
+Between releases 1.1 and 1.2 (runs e01 and e02): both levels carry spare cells in their base layers, in clusters of 19 (two scan flops on the core clock tree, NAND2, NOR2, inverters, XOR2, XNOR2, MUX2, AOI21, OAI21, a drive-4 buffer and tie cells) on a regular grid: 36 clusters, 684 cells and 10,190 um2 in the slice, where the placed utilization rose from 46.1% to 46.9%, and 43 clusters, 817 cells and 12,171 um2 in the top's north band. Every row position lies within 140.6 um (slice) and 193.6 um (top) of a cluster. The landing step routes a trunk fault against a macro again around a temporary obstruction, and its first pass now settles every trunk at both levels. The top's layout constraints bound its share of the shift-mode core reset into the slices. Setup slack moved from +0.159 to +0.286 ns in the slice and from +0.144 to +0.132 ns at the top, fast-corner hold from +0.096 to +0.100 ns and from +0.101 to +0.094 ns, flat hold from +0.076 to +0.056 ns, and power from 38.9 to 39.2 mW and from 199.5 to 201.9 mW.
+
+Between releases 1.0 and 1.1 (run c03): clock cells whose landing was blocked are moved to free landings after routing (7 cells of the slice, 26 moves of 1.4 to 24.8 um; 3 cells of the top, 7 moves of 1.4 um), and setup and hold are repaired on the routed layout after the moves (650 new or changed cells in the slice, 188 at the top). All trunk nets now meet the clock-layer rule (259 in the slice, 506 at the top). Setup slack fell from +0.272 to +0.159 ns in the slice and from +0.319 to +0.144 ns at the top; fast-corner hold rose from +0.013 to +0.096 ns in the slice and from +0.053 to +0.101 ns at the top. The slice has 475 more placed cells (37,469) and 0.3% more wire.
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
@@ -23,7 +27,7 @@ failing test.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the layouts with spare cells of commit f831cc6: the whole sign-off runs s23 (slice) and s25 (top), recorded with `--record`, and, in the rows marked "own", the project's own checks on those layouts. The runs are recorded in runs/ (records e01 and e02).
+The table gives each target with the figure measured at each level. Every figure comes from the release build of commit cec5a17: the whole sign-off runs s26 (slice) and s27 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/ (records s26_release12, e01 and e02).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -31,7 +35,7 @@ The table gives each target with the figure measured at each level. Every figure
 | Hold slack, slow / fast corner | >= 0 ns | +0.268 / +0.100 ns | +0.261 / +0.094 ns | sign-off |
 | Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.133 ns, hold +0.056 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
 | Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.160 ns from the mean (aged slow corner) | own, clock-skew |
-| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.274 ns | 0.398 ns | own, clock-slew |
+| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.274 ns | 0.385 ns | own, clock-slew |
 | Clock nets above the leaves on their layers at double width | no exception | met: 253 of 253 nets (0.0 um narrow, 0.0 um off the layers) | met: 527 of 527 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
 | Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.044% | 0.583% | sign-off; own ir-sum: 0.625% summed |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
@@ -54,7 +58,7 @@ specification gives the breakdown (section 1) and why the lane count stays.
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s19, s20; with --release s21, s22) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s26, s27; with --release s28, s29) |
 | 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
@@ -63,18 +67,30 @@ specification gives the breakdown (section 1) and why the lane count stays.
 Both levels end SIGNOFF PASS in the release build, and the own checks pass: flat timing of the
 top with its slices in both modes at three corners, with every routed driver and every one of the
 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
-clock-layer reports of both levels, clock slew, floorplan targets, scan shift of all 30 chains on
-the final netlists, the four-state reset check and the bad-input tests of the flat timing,
-annotation, skew, IR and clock-layer checks. signoff/pending is empty.
+clock-layer reports of both levels, clock slew, floorplan targets, the spare checks of both levels,
+scan shift of all 30 chains on the final netlists, the four-state reset check and the bad-input
+tests of the flat timing, annotation, skew, IR, clock-layer and spare checks. signoff/pending is
+empty.
+
+The decks that no release run holds were run on the release GDS: the kit's extra DRC rules
+(`make decks-extra`) and a stricter antenna deck (`make antenna-strict`), with the results in
+runs/s26_release12.rst.
 
 What stays thin or open:
 
-- The slice reaches the clock-layer rule only in the second pass of its landing step: in the first,
-  `clknet_leaf_9_clk_core` kept the router's wire, and after the timing repair four more moves of
-  its buffer freed its landing (run c03). A layout change near that buffer can block it again; the
-  flow's own trunk check, which now holds the report's rule, then stops the build.
-- Setup slack is smaller than in release 1.0 (+0.159 ns slice, +0.144 ns top), since the repair
-  after the landing works to a margin of 0.05 ns with the kit's extraction rules.
+- The spares at the top are 2.5% of its own placed cells, above the plan's 1 to 2%, because the
+  north band needs three lines of clusters to bring every row position within 200 um. All spare
+  flops hang on the core clock; the framer domain has none.
+- No metal-only change has been made yet, so the ECO path of the integration notes and sign-off's
+  frozen check on it are untried.
+- The landing step does not judge the clock latency that a move adds. In release 1.1 such moves
+  cost the slice 0.113 ns of setup (run e02); in release 1.2 they cost nothing measurable, but a
+  later layout can lose slack that way again. The route closure step repairs only below 0.05 ns
+  and reads up to 0.02 ns more slack than sign-off.
+- The top's setup slack (+0.132 ns) follows its placement, which changes whenever the slice's
+  timing view changes.
+- The top's floorplan check has no failing case of its own; the slice's failing case covers the
+  chain rule, which both checks write the same way.
 - The landing step counts one jog shape in the slice and two at the top that it does not rewrite
   ("left" in its log); the clock-layer report finds no failing net at either level.
 
@@ -101,8 +117,20 @@ the activity for the power figures. The mutants that survive the benches are ans
 clock cells whose landing is blocked and then repairs setup and hold on the routed layout) and the
 top's ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat timing,
 IR drop across the levels, clock skew across the boundary, clock layers and clock slew, floorplan
-targets, scan shift simulation of the final netlists, the four-state check and a comparison of this
-table with the runs). `make handoff` writes the hand-off views below and reads each one back.
+targets, the spare checks, scan shift simulation of the final netlists, the four-state check and a
+comparison of this table with the runs). `make handoff` writes the hand-off views below and reads
+each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+
+`make decks-extra` and `make antenna-strict` run two decks that no release has run on the GDS,
+and neither is part of `make ci`. `make decks-extra` runs the kit's extra DRC rules on both levels,
+with the slice's usual configuration and signoff/nbldpc_top.extra.toml for the top, into
+build/signoff/extra_slice and build/signoff/extra_top, and prints each run's verdict, time and
+marker count. It fails where a report notes that the extra rules were not run. `make -j2
+antenna-strict` runs a stricter copy of the kit's antenna deck, generated into build/decks/ by
+scripts/antenna_strict.py, which counts a driver that only a higher metal joins as no diode and
+sorts the nets by their Ant.b ratio into brackets from 25% to 110% of the limit of 200. It fails
+where a net reaches 220 or any other antenna rule is broken, and `make antenna-strict-fails` shows
+that a report with one such net fails.
 
 A stage is redone when the content of one of its inputs changes, and a new date alone, such as a
 fresh checkout or a `touch`, redoes nothing. The checksums are kept under build/LEVEL/stamps, and
@@ -131,6 +159,7 @@ standing for nbldpc_slice or nbldpc_top.
 | LEVEL.pg.v | final netlist with supply pins | layout tool |
 | LEVEL.spef | parasitics extracted from the final database | timing tool |
 | LEVEL.func.sdc, LEVEL.shift.sdc | stand-alone constraints of each mode | timing tool |
+| LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um and orientation of every spare cell | layout tool, against LEVEL.v |
 
 The SDCs source no file. Their port budgets are numbers against the register clock pin at the
 block's own mean clock arrival, and they set no driving cell (the block was closed with
