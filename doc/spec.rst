@@ -710,10 +710,10 @@ framer reset                       sends that frame a second time, with the same
 Clock pin access                   The router tapers clock trunks to minimum width and jogs on lower metal
                                    where they reach cell pins. A landing step after routing redraws these
                                    pieces at full width over via stacks and moves a clock cell whose
-                                   landing stays blocked, and every trunk net meets the rule (runs c03,
-                                   s19, s20). In the slice one trunk meets it only after the step's
-                                   second pass, so a layout change near it can block its landing again;
-                                   the flow's trunk check then stops the build.
-Fast-corner hold                   Hold slack at the fast corner is +0.096 ns in the slice alone and
-                                   +0.076 ns in flat timing of the whole block (runs s19, s20).
+                                   landing stays blocked, and every trunk net meets the rule (runs e01,
+                                   s26, s27). The step's first pass settles every trunk, but a layout
+                                   change can still block a landing; the flow's trunk check then stops
+                                   the build.
+Fast-corner hold                   Hold slack at the fast corner is +0.100 ns in the slice alone and
+                                   +0.056 ns in flat timing of the whole block (runs s26, s27).
 =================================  ========================================================================
