@@ -11,6 +11,7 @@ THREADS     ?= 8
 include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
+include flow/metal.mk
 include flow/handoff.mk
 include tools/checks.mk
 include scripts/signoff.mk

@@ -62,6 +62,13 @@ TOP_RTL := rtl/nbldpc_code_pkg.sv rtl/nbldpc_gf16_pkg.sv rtl/nbldpc_schedule_pkg
            rtl/nbldpc_sequencer.sv rtl/nbldpc_crossbar.sv \
            rtl/nbldpc_vnu_minimum.sv rtl/nbldpc_vnu_decision.sv rtl/nbldpc_vnu_node.sv rtl/nbldpc_vnu.sv \
            rtl/nbldpc_syndrome.sv rtl/nbldpc_hd_buffer.sv rtl/nbldpc_output.sv rtl/nbldpc_top.sv
+
+# The top's layout keeps release 1.2's base layers, so it is built from
+# release 1.2's copies of the files that later metal-only changes touch.
+# The RTL as it stands is synthesized for sign-off beside it.
+TOP_BASE_DIR := base/release12
+TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(TOP_BASE_DIR)/$(file)),$(file)))
+
 TOP_FUNC_SDC  := constraints/nbldpc_top.func.sdc
 TOP_SHIFT_SDC := constraints/nbldpc_top.shift.sdc
 TOP_LIBS      := $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB)
@@ -70,10 +77,10 @@ TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
+$(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_BASE_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
                                              $(SLICE_LIB))
 	mkdir -p $(@D)
-	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_RTL))
+	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_BASE_RTL))
 
 # --------------------------------------------------------------
 # Top layout through placement

@@ -23,7 +23,8 @@ module nbldpc_input (
     input  logic             release_buffer,
     output logic [1:0]       buffer_full,
     output logic [1:0][3:0]  frame_limit,
-    output logic [1:0]       frame_early_stop
+    output logic [1:0]       frame_early_stop,
+    output logic [1:0]       frame_lost
 );
 
     localparam int DEPTH = 4;
@@ -95,11 +96,28 @@ module nbldpc_input (
         end
     end
 
+    // A configuration packet after at least one beat of a frame
+    // discards that frame. The loss is reported with the next frame.
+    logic lost_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lost_pending <= 1'b0;
+        end else if (accepted && pin_config) begin
+            if (symbol != 8'd0) begin
+                lost_pending <= 1'b1;
+            end
+        end else if (push && symbol == 8'd0) begin
+            lost_pending <= 1'b0;
+        end
+    end
+
     // frame configuration, taken at symbol 0
     always_ff @(posedge clk) begin
         if (push && symbol == 8'd0) begin
             frame_limit[fill_buffer]      <= limit;
             frame_early_stop[fill_buffer] <= early_stop;
+            frame_lost[fill_buffer]       <= lost_pending;
         end
     end
 

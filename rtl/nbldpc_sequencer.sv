@@ -11,6 +11,7 @@ module nbldpc_sequencer
     input  logic [1:0]            buffer_full,
     input  logic [1:0][3:0]       frame_limit,
     input  logic [1:0]            frame_early_stop,
+    input  logic [1:0]            frame_lost,
     output logic                  release_valid,
     output logic                  release_buffer,
 
@@ -72,6 +73,7 @@ module nbldpc_sequencer
     logic [3:0]  iteration;
     logic [3:0]  limit;
     logic        early_stop;
+    logic        lost;
     logic        decode_buffer;
     logic [3:0]  start_count;
     logic [15:0] frame_number;
@@ -107,6 +109,7 @@ module nbldpc_sequencer
             iteration     <= '0;
             limit         <= '0;
             early_stop    <= 1'b0;
+            lost          <= 1'b0;
             decode_buffer <= 1'b0;
             start_count   <= '0;
             frame_number  <= '0;
@@ -120,6 +123,7 @@ module nbldpc_sequencer
                     if (frame_start) begin
                         limit      <= frame_limit[decode_buffer];
                         early_stop <= frame_early_stop[decode_buffer];
+                        lost       <= frame_lost[decode_buffer];
                         iteration  <= '0;
                     end
                 end
@@ -244,7 +248,7 @@ module nbldpc_sequencer
     assign status_write   = state == FINISH;
     assign release_valid  = state == FINISH;
     assign release_buffer = decode_buffer;
-    assign status_data    = {frame_number, unsatisfied, 1'b0, stopped_early,
+    assign status_data    = {frame_number, unsatisfied, lost, stopped_early,
                              early_stop, syndrome_zero, iteration};
 
 endmodule

@@ -64,6 +64,7 @@ module nbldpc_top (
     logic [1:0]      buffer_full;
     logic [1:0][3:0] frame_limit;
     logic [1:0]      frame_early_stop;
+    logic [1:0]      frame_lost;
     logic [95:0]     even_metric;
     logic [95:0]     odd_metric;
 
@@ -85,7 +86,8 @@ module nbldpc_top (
         .release_buffer   (release_buffer),
         .buffer_full      (buffer_full),
         .frame_limit      (frame_limit),
-        .frame_early_stop (frame_early_stop)
+        .frame_early_stop (frame_early_stop),
+        .frame_lost       (frame_lost)
     );
 
     nbldpc_channel_store u_channel_store (
@@ -137,6 +139,7 @@ module nbldpc_top (
         .buffer_full      (buffer_full),
         .frame_limit      (frame_limit),
         .frame_early_stop (frame_early_stop),
+        .frame_lost       (frame_lost),
         .release_valid    (release_valid),
         .release_buffer   (release_buffer),
         .store_read       (store_read),
