@@ -82,7 +82,8 @@ A frame is 256 metric beats. Beat n (0 to 255) carries the channel metric vector
 the entry of symbol value a in ``in_data[6a+5:6a]``. An entry is a negative log-likelihood in units
 of a quarter of log2, 0 to 63, and the vector need not be normalized. After beat 255, the next metric
 beat is symbol 0 of the next frame. Every complete frame is decoded and sent once, in the order
-received, unless a reset intervenes (sections 6 and 7).
+received, unless a reset intervenes (sections 6 and 7). A frame that a configuration packet discards
+is neither decoded nor numbered (section 3.3).
 
 Configuration packet
 --------------------
@@ -99,8 +100,10 @@ Bits                Field                                              Reset val
 
 A packet with a limit of 0 still sets the early-stop enable from bit 4. The following rules apply.
 
-* Every configuration packet is a frame boundary. A partly received frame is discarded, and the next
-  metric beat is symbol 0.
+* Every configuration packet is a frame boundary, and the next metric beat is symbol 0. A frame is
+  partly received when at least one of its metric beats has been accepted after a configuration
+  packet. The packet discards such a frame and sets the frame lost bit in the status word of the next
+  frame (section 4.3). A packet that follows symbol 255 discards nothing.
 * After a core reset, metric beats are accepted and dropped until the first configuration packet.
 * A frame is decoded with the configuration in force when its symbol 0 is accepted. A later packet
   does not change a frame whose symbol 0 has been accepted, unless it discards that frame by arriving
@@ -147,11 +150,20 @@ Bits       Field                Value
 [4]        syndrome zero        the syndrome was zero after the last variable phase
 [5]        early stop enabled   early stop was enabled for this frame
 [6]        stopped early        decoding ended by early stop before the iteration limit
-[7]        reserved             0
+[7]        frame lost           a configuration packet discarded a partly received frame ahead of
+                                this frame
 [15:8]     unsatisfied checks   nonzero syndrome registers after the last variable phase, 0 to 128
 [31:16]    frame number         0 for the first frame decoded after a core reset, then +1 per
                                 frame, wrapping after 65,535
 =========  ===================  ==============================================================
+
+The frame lost bit is 1 in the status word of the first frame whose symbol 0 is accepted after a
+configuration packet has discarded a partly received frame (section 3.3), and 0 in every other status
+word. A discarded frame takes no frame number, so the bit is the receiver's only sign of the loss. If
+the frame that takes the bit is discarded in turn, the next frame takes it, and a run of discarded
+frames gives a single 1. Metric beats dropped before the first configuration packet after a core reset
+are not a frame, and a core reset clears a loss that no frame has taken yet. Bit 7 was reserved and 0
+up to release 1.2.
 
 ===========
 Slice ports
@@ -226,11 +238,12 @@ The effect of each reset is given in the following table.
 Reset                Clears                                            Keeps
 ===================  ================================================  ==============================
 ``rst_core_n``       input unit (partial frame, staged beats, next     hard-decision buffer and
-alone                frame, configuration to its reset values),        status register, which are
-                     sequencer and the frame in decode, slices,        not reset, and the frame that
-                     variable-node unit, syndrome, req, frame number   the output unit has taken
-``rst_framer_n``     output unit (ack, done, copy of req, output       the whole core domain
-alone                registers)
+alone                frame, configuration to its reset values,         status register, which are
+                     pending frame loss), sequencer and the frame in   not reset, and the frame that
+                     decode, slices, variable-node unit, syndrome,     the output unit has taken
+                     req, frame number
+``rst_framer_n``     output unit (ack, done, copy of req, output       the whole core domain,
+alone                registers)                                        pending frame loss included
 both                 all of the above                                  buffer contents only, with no
                                                                        frame pending
 ===================  ================================================  ==============================
@@ -286,7 +299,7 @@ word and all 32 data words.
    * - 4, last word accepted
      - ack low, done high, req still high
      - the frame has been sent once
-     - the frame is sent a second time, with the same frame number
+     - the frame is sent a second time, with the same status word
      - the frame has been sent once
    * - 5, request dropped
      - req low, done high
@@ -300,9 +313,10 @@ word and all 32 data words.
      - sent once
 
 The duplicate of step 4 is a documented outcome. A receiver can discard it by its frame number,
-which equals that of the frame before it. The core never writes the buffer or the status register
-while the output unit may read them, because it writes only when req is low and its synchronized
-copies of ack and done are both low.
+which equals that of the frame before it. A frame sent again after a framer reset, in step 3 or 4,
+carries the same status word, frame lost bit included, because the status register is not reset. The
+core never writes the buffer or the status register while the output unit may read them, because it
+writes only when req is low and its synchronized copies of ack and done are both low.
 
 ================
 Shared resources
@@ -344,7 +358,9 @@ meet on one address or resource.
      - Never at once, by the req, ack and done handshake (section 7).
    * - configuration packet and metric beats
      - configuration and symbol position
-     - The packet is a frame boundary. A frame uses the configuration in force at its symbol 0.
+     - The packet is a frame boundary. A frame uses the configuration in force at its symbol 0. A
+       packet after part of a frame discards it, which is reported in the next status word (section
+       4.3).
    * - four syndrome updates
      - syndrome registers
      - Each update is to a check of a different slice, so no register takes two in one cycle.

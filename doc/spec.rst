@@ -353,8 +353,8 @@ The top contains the units in the following table.
 =====================  ====================  ==================================================
 Instance               Unit                  Function
 =====================  ====================  ==================================================
-``u_input``            input unit            pin registers, configuration packets, staging,
-                                             channel-store writes
+``u_input``            input unit            pin registers, configuration packets, frame loss,
+                                             staging, channel-store writes
 ``u_channel_store``    channel store         ``u_channel_ram0`` to ``u_channel_ram3``
 ``u_sequencer``        sequencer             frame, iteration and phase control, slice commands,
                                              code tables
@@ -440,6 +440,39 @@ The output unit takes a frame when it is idle and sees req high and done low. It
 the status word and 32 data words, and after the last word is accepted drops ack and raises done.
 When it then sees req low, it drops done. A framer reset clears ack, done and the output registers.
 The behaviour of this handshake under each reset is given in the Interface specification, section 7.
+
+Frame configuration and frame loss
+----------------------------------
+
+The input unit holds the configuration in force and, for each of the two channel-store buffers, a
+copy of it taken when the buffer's symbol 0 is accepted. The sequencer loads the copy of its buffer
+at frame start, so a packet that arrives while a frame decodes changes only frames whose symbol 0
+comes later. The frame lost bit of the status word (Interface specification, section 4.3) takes the
+same path, through the registers in the following table.
+
+=================  ====================  ==========  ================================================
+Register           Unit                  Reset       Written
+=================  ====================  ==========  ================================================
+``lost_pending``   input unit            core, 0     set by a configuration packet while the symbol
+                                                     count is not 0, cleared when symbol 0 is
+                                                     accepted
+``frame_lost[b]``  input unit            none        ``lost_pending``, when symbol 0 of buffer b is
+                                                     accepted
+``lost``           sequencer             core, 0     ``frame_lost`` of the decode buffer, at frame
+                                                     start
+status bit 7       hard-decision buffer  none        ``lost``, with the rest of the status word
+=================  ====================  ==========  ================================================
+
+The symbol count is not 0 exactly when a beat of the frame has been accepted since the last packet.
+It stays 0 until the first packet after a core reset, so the beats dropped before that packet never
+set ``lost_pending``. Like the buffer's iteration limit and early-stop bit, ``frame_lost[b]`` needs no
+reset, because it is written at symbol 0 before the sequencer can read it. A framer reset reaches
+none of these registers.
+
+The RTL was frozen at release 1.2, and the change request for status bit 7 (frame lost), which was
+reserved before, is the reason it was changed for release 1.3. Release 1.3 makes the change in the top
+by a metal-only change on the spare cells of release 1.2, so the base layers stay those of release
+1.2 (Integration datasheet, section 12).
 
 =========================
 Clocks, modes and resets

@@ -250,12 +250,22 @@ def build_sets(encoder):
 
 def write_set(name, frames, decoder):
     input_lines = []
+    stream = []
+    for metrics, limit, early_stop, reserved in frames:
+        data = model.config_data(limit, early_stop) | reserved
+        input_lines.append(f"{data:024x}")
+        input_lines.extend(f"{model.pack_vector(vector):024x}" for vector in metrics)
+        stream.append((model.CONFIG, data))
+        stream.extend((model.METRIC, vector) for vector in metrics)
+
+    # the expected words follow the stream as the input unit frames it
+    received = model.receive(stream)
+    if len(received) != len(frames):
+        raise RuntimeError(f"set {name}: {len(received)} of {len(frames)} frames received in full")
     expect_lines = []
     outcomes = []
-    for metrics, limit, early_stop, reserved in frames:
-        input_lines.append(f"{model.config_data(limit, early_stop) | reserved:024x}")
-        input_lines.extend(f"{model.pack_vector(vector):024x}" for vector in metrics)
-        result = decoder.decode(metrics, limit, early_stop)
+    for frame in received:
+        result = decoder.decode_frame(frame, frame_number=0)
         expect_lines.append(f"{result.status:08x}")
         expect_lines.extend(f"{word:08x}" for word in result.data_words)
         outcomes.append(result)
@@ -281,7 +291,9 @@ def write_readme(rows):
              "configuration packet sent ahead of the frame (iteration limit in bits 3:0, early stop in bit 4), "
              "and lines 1 to 256 are the metric vectors of symbols 0 to 255, entry a in bits 6a+5:6a.\n\n"
              "``NAME.expect.hex`` holds 33 lines of 8 hex digits per frame: the status word with a frame "
-             "number of 0, then the 32 data words.\n\n"
+             "number of 0, then the 32 data words. The expected words follow the stream of the file as the "
+             "input unit frames it. Every frame of a set is sent in full after its own packet, so no frame is "
+             "discarded and bit 7 (frame lost) of every status word is 0.\n\n"
              "The sets are listed in the following table, with the iterations that each frame runs.\n\n")
     headers = ("Set", "Frames", "Limit", "Early stop", "Iterations run", "Unsatisfied checks")
     table = [headers] + rows
@@ -334,6 +346,8 @@ def main():
             failures.append("clean set does not stop after one iteration")
         if name == "clean" and len({tuple(r.data_words) for r in outcomes}) != len(outcomes):
             failures.append("clean codewords are not all different")
+        if any(r.lost for r in outcomes):
+            failures.append(f"{name} set has a frame lost bit, which the README rules out")
     write_readme(rows)
     print(f"wrote {CASES_PATH.relative_to(model.ROOT)} in {time.time() - began:.1f} s")
 

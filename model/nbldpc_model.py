@@ -244,16 +244,18 @@ class FrameResult:
     syndrome_zero: bool
     early_stop: bool
     stopped_early: bool
+    lost: bool
     unsatisfied: int
     status: int
     data_words: list
 
 
-def status_word(iterations, syndrome_zero, early_stop, stopped_early, unsatisfied, frame_number=0):
+def status_word(iterations, syndrome_zero, early_stop, stopped_early, unsatisfied, frame_number=0, lost=False):
     return ((iterations & 15)
             | int(syndrome_zero) << 4
             | int(early_stop) << 5
             | int(stopped_early) << 6
+            | int(lost) << 7
             | (unsatisfied & 255) << 8
             | (frame_number & 0xFFFF) << 16)
 
@@ -286,7 +288,7 @@ class Decoder:
         v2c[code.variable_slice[:, 1], code.variable_address[:, 1]] = to_upper
         return v2c, hard
 
-    def decode(self, channel, limit, early_stop):
+    def decode(self, channel, limit, early_stop, lost=False, frame_number=0):
         if not 1 <= limit <= 15:
             raise ValueError("iteration limit must be 1 to 15")
         channel = np.asarray(channel, dtype=np.int64)
@@ -304,10 +306,97 @@ class Decoder:
 
         unsatisfied = int(np.count_nonzero(registers))
         syndrome_zero = unsatisfied == 0
-        status = status_word(iteration, syndrome_zero, early_stop, stopped_early, unsatisfied)
+        status = status_word(iteration, syndrome_zero, early_stop, stopped_early, unsatisfied, frame_number, lost)
         return FrameResult(hard=hard, iterations=iteration, syndrome_zero=syndrome_zero,
-                           early_stop=bool(early_stop), stopped_early=stopped_early,
+                           early_stop=bool(early_stop), stopped_early=stopped_early, lost=bool(lost),
                            unsatisfied=unsatisfied, status=status, data_words=data_words(hard))
+
+    def decode_frame(self, frame, frame_number=None):
+        number = frame.number if frame_number is None else frame_number
+        return self.decode(frame.metrics, frame.limit, frame.early_stop, frame.lost, number)
+
+# ---------------------------------------------------------------------
+# Input framing
+# ---------------------------------------------------------------------
+
+CONFIG = "config"
+METRIC = "metric"
+CORE_RESET = "core reset"
+
+
+@dataclass
+class ReceivedFrame:
+    metrics: np.ndarray
+    limit: int
+    early_stop: bool
+    lost: bool
+    number: int
+
+
+class InputUnit:
+    """Frame boundaries, configuration and the frame lost flag of the input.
+
+    The stream has no timing, so every frame whose last beat is accepted is
+    taken as decoded, in order.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.configured = False
+        self.limit = 10
+        self.early_stop = True
+        self.lost_pending = False
+        self.frame_number = 0
+        self.beats = []
+        self.frame_config = None
+
+    def configuration(self, data):
+        # a packet after symbol 255 finds no beats and discards nothing
+        if self.beats:
+            self.lost_pending = True
+        self.beats = []
+        self.configured = True
+        self.early_stop = bool(data >> 4 & 1)
+        if data & 15:
+            self.limit = data & 15
+
+    def metric(self, vector):
+        if not self.configured:
+            return None
+
+        if not self.beats:
+            self.frame_config = (self.limit, self.early_stop, self.lost_pending)
+            self.lost_pending = False
+        self.beats.append(np.asarray(vector, dtype=np.int64))
+        if len(self.beats) < SYMBOLS:
+            return None
+
+        limit, early_stop, lost = self.frame_config
+        frame = ReceivedFrame(np.array(self.beats), limit, early_stop, lost, self.frame_number)
+        self.frame_number = (self.frame_number + 1) & 0xFFFF
+        self.beats = []
+        return frame
+
+
+def receive(stream, unit=None):
+    """Complete frames of a stream of (CONFIG, data), (METRIC, vector) and (CORE_RESET,)."""
+    unit = InputUnit() if unit is None else unit
+    frames = []
+    for event in stream:
+        kind = event[0]
+        if kind == CONFIG:
+            unit.configuration(event[1])
+        elif kind == METRIC:
+            frame = unit.metric(event[1])
+            if frame is not None:
+                frames.append(frame)
+        elif kind == CORE_RESET:
+            unit.core_reset()
+        else:
+            raise ValueError(f"unknown stream event {kind!r}")
+    return frames
 
 # ---------------------------------------------------------------------
 # Encoder

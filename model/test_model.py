@@ -271,6 +271,103 @@ def test_widths(decoder, encoder):
     print(f"     largest transform entry 0: {int(transform[..., 0].max())}")
 
 
+# ---------------------------------------------------------------------
+# Frame lost flag
+# ---------------------------------------------------------------------
+
+FLAT = np.zeros(16, dtype=np.int64)
+
+
+def packet(limit=1, early_stop=False):
+    return (model.CONFIG, model.config_data(limit, early_stop))
+
+
+def beats(count):
+    return [(model.METRIC, FLAT)] * count
+
+
+def full_frame(limit=1):
+    return [packet(limit)] + beats(model.SYMBOLS)
+
+
+# name, stream, frame lost bit of each frame received in full
+LOST_CASES = (
+    ("discard after one beat", [packet()] + beats(1) + full_frame(), [True]),
+    ("discard after beat 254", [packet()] + beats(255) + full_frame(), [True]),
+    ("packet right after the last beat", full_frame() + full_frame(), [False, False]),
+    ("two discards before one received frame",
+     [packet()] + beats(3) + [packet()] + beats(100) + full_frame() + full_frame(), [True, False]),
+    ("second packet after a discard", [packet()] + beats(3) + [packet()] + full_frame(), [True]),
+    ("packets back to back", [packet(), packet()] + beats(model.SYMBOLS) + full_frame(), [False, False]),
+    ("beats before the first packet after power-up", beats(40) + full_frame(), [False]),
+    ("beats before the first packet after a core reset",
+     full_frame() + [packet()] + beats(40) + [(model.CORE_RESET,)] + beats(30) + full_frame(), [False, False]),
+    ("core reset clears a pending loss",
+     [packet()] + beats(10) + [packet(), (model.CORE_RESET,)] + full_frame(), [False]),
+    ("loss reported with one frame only", [packet()] + beats(1) + full_frame() + full_frame() + full_frame(),
+     [True, False, False]),
+)
+
+
+class LostOnEveryPacket(model.InputUnit):
+    """Broken on purpose: every packet after the first counts as a loss."""
+
+    def configuration(self, data):
+        self.lost_pending = self.lost_pending or self.configured
+        super().configuration(data)
+
+
+class CountsBeforeConfigured(model.InputUnit):
+    """Broken on purpose: beats before the first packet start a frame."""
+
+    def metric(self, vector):
+        if not self.configured:
+            self.beats.append(vector)
+            return None
+        return super().metric(vector)
+
+
+class PendingKeptOverReset(model.InputUnit):
+    """Broken on purpose: the core reset leaves the pending loss."""
+
+    def core_reset(self):
+        pending = getattr(self, "lost_pending", False)
+        super().core_reset()
+        self.lost_pending = pending
+
+
+def lost_case_failures(unit_class):
+    failures = []
+    for name, stream, expected in LOST_CASES:
+        lost = [frame.lost for frame in model.receive(stream, unit_class())]
+        if lost != expected:
+            failures.append((name, lost))
+    return failures
+
+
+def test_frame_lost(decoder):
+    failures = dict(lost_case_failures(model.InputUnit))
+    for name, _, expected in LOST_CASES:
+        check(f"frame lost, {name}", name not in failures, f"got {failures.get(name)}, expected {expected}")
+
+    for broken in (LostOnEveryPacket, CountsBeforeConfigured, PendingKeptOverReset):
+        caught = lost_case_failures(broken)
+        check(f"frame lost cases catch {broken.__name__}", len(caught) > 0, "broken input unit passed")
+
+    stream = [packet(3)] + beats(20) + [packet(0)] + beats(model.SYMBOLS) + full_frame(2)
+    frames = model.receive(stream)
+    check("discarded frame takes no frame number", [frame.number for frame in frames] == [0, 1])
+    check("limit 0 after a discard keeps the limit", [frame.limit for frame in frames] == [3, 2])
+
+    flagged = decoder.decode_frame(frames[0])
+    plain = decoder.decode(frames[0].metrics, 3, False)
+    check("frame lost is status bit 7", flagged.status == plain.status | 0x80 and plain.status & 0x80 == 0,
+          f"status {flagged.status:08x} against {plain.status:08x}")
+    second = decoder.decode_frame(frames[1])
+    check("next status word has bit 7 clear and frame number 1", second.status & 0x80 == 0
+          and second.status >> 16 == 1, f"status {second.status:08x}")
+
+
 def main():
     code = model.Code()
     encoder = model.Encoder(code)
@@ -283,6 +380,7 @@ def main():
     test_noisy_decoding(encoder, decoder)
     test_check_node()
     test_widths(decoder, encoder)
+    test_frame_lost(decoder)
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 
