@@ -15,7 +15,13 @@ HANDOFF_FAILS       := $(BUILD)/tests/handoff_fails
 HANDOFF_TECH_LEF    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 HANDOFF_SCRIPTS     := flow/handoff_common.tcl flow/handoff_check_lef.tcl flow/handoff_check_lib.tcl \
                        flow/handoff_check_netlist.tcl flow/handoff_check_sdc.tcl flow/handoff_check_gds.py \
-                       flow/handoff_spare_map.tcl flow/handoff_check_spares.tcl flow/spare_members.tcl
+                       flow/handoff_spare_map.tcl flow/handoff_check_spares.tcl flow/spare_members.tcl \
+                       flow/spare_use.tcl
+
+# Lists of the spares that a metal-only change wired in, one a level.
+# An empty name means that the level uses none.
+SLICE_SPARE_USED ?=
+TOP_SPARE_USED   ?=
 
 # Largest difference, in ns, between a time under the stand-alone SDC
 # and under the project's, which write_sdc rounds to 1e-6 ns.
@@ -51,8 +57,8 @@ check_lib = CHECK_LIB=$(1) CHECK_CORNER=$(2) BLOCK_FILE=$(3) CHECK_SDC=$(4) \
             $(call layout_script,flow/handoff_check_lib.tcl,$(5)); \
             tail -1 $(5); $(call read_clean,$(5))
 
-# $(call check_spares,MAP,NETLIST,LEFS,LIBRARIES,BLOCK,LOG)
-check_spares = SPARE_MAP=$(1) CHECK_NETLIST=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" BLOCK_FILE=$(5) \
+# $(call check_spares,MAP,NETLIST,LEFS,LIBRARIES,BLOCK,LOG,USED)
+check_spares = SPARE_MAP=$(1) CHECK_NETLIST=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" BLOCK_FILE=$(5) SPARE_USED=$(7) \
                $(call layout_script,flow/handoff_check_spares.tcl,$(6)); \
                tail -1 $(6); $(call read_clean,$(6))
 
@@ -68,16 +74,16 @@ check_sdc = CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).
 # Hand-off of one level
 # --------------------------------------------------------------
 
-# $(call handoff,DESIGN,VIEWS,GDS,OUT,CHECK,SLOW_LIBRARIES,CORNERS,LEFS,FINAL_DB)
+# $(call handoff,DESIGN,VIEWS,GDS,OUT,CHECK,SLOW_LIBRARIES,CORNERS,LEFS,FINAL_DB,USED)
 # The views are copied beside the GDS with the spare map written from
-# the final database, every file must be there, and each is read back
-# by the tool that takes it in.
+# the final database and the used spare list, every file must be there,
+# and each is read back by the tool that takes it in.
 define handoff
 rm -rf $(4) $(5)
 mkdir -p $(4) $(5)/func $(5)/shift
 cp $(foreach suffix,.lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(2)/$(1)$(suffix)) $(4)/
 cp $(3) $(4)/$(1).gds
-LAYOUT_DB=$(9) SPARE_MAP=$(4)/$(1).spares.tsv $(call layout_script,flow/handoff_spare_map.tcl,$(5)/spare_map.log)
+LAYOUT_DB=$(9) SPARE_MAP=$(4)/$(1).spares.tsv SPARE_USED=$(10) $(call layout_script,flow/handoff_spare_map.tcl,$(5)/spare_map.log)
 missing=; \
 for file in $(foreach suffix,.gds .lef .v .pg.v .spef .func.sdc .shift.sdc .spares.tsv $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
     test -s $$file || missing="$$missing $$file"; \
@@ -86,7 +92,7 @@ if [ -n "$$missing" ]; then echo "FAIL hand-off files missing:$$missing"; exit 1
 $(call check_gds,$(4)/$(1).gds,$(2)/$(1).block,$(5)/gds.log)
 $(call check_lef,$(4)/$(1).lef,$(2)/$(1).block,$(5)/lef.log)
 $(call check_netlist,$(4)/$(1).pg.v,$(8),$(6),$(2)/$(1).block,$(5)/netlist.log)
-$(call check_spares,$(4)/$(1).spares.tsv,$(4)/$(1).v,$(8),$(6),$(2)/$(1).block,$(5)/spares.log)
+$(call check_spares,$(4)/$(1).spares.tsv,$(4)/$(1).v,$(8),$(6),$(2)/$(1).block,$(5)/spares.log,$(10))
 for corner in $(7); do \
     $(call check_lib,$(4)/$(1)_$$corner.lib,$$corner,$(2)/$(1).block,$(4)/$(1).func.sdc,$(5)/lib_$$corner.log); \
 done
@@ -100,22 +106,22 @@ endef
 
 slice-handoff: $(SLICE_HANDOFF_CHECK)/summary.txt
 
-$(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(call content,$(SLICE_STAMPS),$(HANDOFF_SCRIPTS))
-	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS),$(SLICE_FINAL_DB))
+$(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(call content,$(SLICE_STAMPS),$(HANDOFF_SCRIPTS)) $(SLICE_SPARE_USED)
+	$(call handoff,nbldpc_slice,$(SLICE_VIEWS),$(SLICE_FINAL_GDS),$(SLICE_HANDOFF),$(SLICE_HANDOFF_CHECK),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(SLICE_CELL_LEFS),$(SLICE_FINAL_DB),$(SLICE_SPARE_USED))
 
 top-handoff: $(TOP_HANDOFF_CHECK)/summary.txt
 
-$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS))
-	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS),$(TOP_ECO_FINAL_DB))
+$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS)) $(TOP_SPARE_USED)
+	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS),$(TOP_ECO_FINAL_DB),$(TOP_SPARE_USED))
 
 # --------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------
 
 # The slice's functional SDC as the views once carried it, still
-# sourcing the sign-off helper, a Liberty view cut short, and a spare
-# map that lacks one spare flop. Each read-back must fail, with its own
-# reason.
+# sourcing the sign-off helper, a Liberty view cut short, a spare map
+# that lacks one spare flop and one that marks an idle spare as used
+# with no used list. Each read-back must fail, with its own reason.
 HANDOFF_BAD_SDC := tests/cases/handoff_bad_sdc/nbldpc_slice.func.sdc
 HANDOFF_BAD_LIB := tests/cases/handoff_bad_liberty/cut_short.awk
 
@@ -132,11 +138,18 @@ handoff-fails: $(SLICE_VIEW_LEF) $(HANDOFF_SCRIPTS) $(HANDOFF_BAD_SDC) $(HANDOFF
 	    echo "FAIL handoff-fails: the Liberty view cut short was passed"; exit 1; \
 	fi
 	grep -E '^\[ERROR ' $(HANDOFF_FAILS)/lib.log
-	LAYOUT_DB=$(SLICE_FINAL_DB) SPARE_MAP=$(HANDOFF_FAILS)/full.spares.tsv \
+	LAYOUT_DB=$(SLICE_FINAL_DB) SPARE_MAP=$(HANDOFF_FAILS)/full.spares.tsv SPARE_USED= \
 	    $(call layout_script,flow/handoff_spare_map.tcl,$(HANDOFF_FAILS)/spare_map.log)
 	grep -v '^spare_00_dff0	' $(HANDOFF_FAILS)/full.spares.tsv > $(HANDOFF_FAILS)/nbldpc_slice.spares.tsv
 	if ( $(call check_spares,$(HANDOFF_FAILS)/nbldpc_slice.spares.tsv,$(SLICE_VIEWS)/nbldpc_slice.v,$(SLICE_CELL_LEFS),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/spares.log) ) > /dev/null; then \
 	    echo "FAIL handoff-fails: the spare map without spare_00_dff0 was passed"; exit 1; \
 	fi
 	grep -E '^FAIL netlist spares in the map, missing: spare_00_dff0$$' $(HANDOFF_FAILS)/spares.log
-	echo "PASS handoff-fails: all three bad inputs were refused"
+	mkdir -p $(HANDOFF_FAILS)/marked
+	sed 's/^\(spare_00_nand0	.*	\)free$$/\1used test role/' $(HANDOFF_FAILS)/full.spares.tsv > $(HANDOFF_FAILS)/marked/nbldpc_slice.spares.tsv
+	if ( $(call check_spares,$(HANDOFF_FAILS)/marked/nbldpc_slice.spares.tsv,$(SLICE_VIEWS)/nbldpc_slice.v,$(SLICE_CELL_LEFS),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/marked/spares.log) ) > /dev/null; then \
+	    echo "FAIL handoff-fails: the spare map that marks spare_00_nand0 as used was passed"; exit 1; \
+	fi
+	grep -E '^FAIL spare use marks as in the used list of 0, differing: spare_00_nand0$$' $(HANDOFF_FAILS)/marked/spares.log
+	grep -E '^FAIL spare use marks as in the netlist, differing: spare_00_nand0$$' $(HANDOFF_FAILS)/marked/spares.log
+	echo "PASS handoff-fails: all four bad inputs were refused"

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] handoff_common.tcl]
 source [file join [file dirname [info script]] spare_members.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 set block_file [read_block $::env(BLOCK_FILE)]
 set design     [dict get $block_file design]
@@ -25,20 +26,23 @@ set block [ord::get_db_block]
 
 set map_file [open $::env(SPARE_MAP)]
 set header [gets $map_file]
-verdict [expr {$header eq "instance\tcell\tx_um\ty_um\torient"}] "spare map header: $header"
+verdict [expr {$header eq "instance\tcell\tx_um\ty_um\torient\tuse"}] "spare map header: $header"
 
 set mapped [dict create]
+set marks  [dict create]
 set unread {}
 set wrong  {}
 set outside {}
 while {[gets $map_file line] >= 0} {
     set fields [split $line \t]
-    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]] ||
+        ![regexp {^(free|used \S.*)$} [lindex $fields 5]]} {
         lappend unread $line
         continue
     }
-    lassign $fields name cell x y orient
+    lassign $fields name cell x y orient use
     dict set mapped $name $cell
+    dict set marks $name $use
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell} {
         lappend wrong $name
@@ -71,5 +75,36 @@ set partial [lmap prefix [dict keys $clusters] {expr {[dict get $clusters $prefi
 verdict [expr {![llength $unmapped]}] "netlist spares in the map, missing: [listed $unmapped]"
 verdict [expr {[dict size $clusters] > 0 && ![llength $partial]}] \
     "[dict size $clusters] clusters of $members cells, incomplete: [listed $partial]"
+
+# --------------------------------------------------------------
+# Use marks against the used list and the netlist
+# --------------------------------------------------------------
+
+lassign [read_spare_used] used unread_used
+verdict [expr {![llength $unread_used]}] "used spare list lines read, unread: [join [listed $unread_used] {; }]"
+
+set unlike_list {}
+dict for {name use} $marks {
+    if {[dict exists $used $name]} {
+        lassign [dict get $used $name] cell role
+        if {$use ne "used $role" || $cell ne [dict get $mapped $name]} { lappend unlike_list $name }
+    } elseif {$use ne "free"} {
+        lappend unlike_list $name
+    }
+}
+foreach name [dict keys $used] {
+    if {![dict exists $marks $name]} { lappend unlike_list $name }
+}
+verdict [expr {![llength $unlike_list]}] \
+    "spare use marks as in the used list of [dict size $used], differing: [listed $unlike_list]"
+
+set unlike_netlist {}
+dict for {name use} $marks {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set in_use [expr {[llength [spare_uses $inst]] > 0}]
+    if {$in_use != [string match used* $use]} { lappend unlike_netlist $name }
+}
+verdict [expr {![llength $unlike_netlist]}] "spare use marks as in the netlist, differing: [listed $unlike_netlist]"
 
 finish "spare map [file tail $::env(SPARE_MAP)]"

@@ -208,27 +208,31 @@ clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_tru
 SLICE_SPARE_REACH := 150
 TOP_SPARE_REACH   := 200
 
-# $(call spares,LEVEL,DATABASE,RECORD,REACH)
+# $(call spares,LEVEL,DATABASE,RECORD,REACH,USED)
+# USED names the list of spares that a metal-only change wired in, and
+# may be empty.
 spares = mkdir -p $(OWN_CHECKS)/spares_$(1); \
          status=0; \
          $(call own_session,scripts/spare_check.tcl,$(OWN_CHECKS)/spares_$(1)/run.log,\
-             LAYOUT_DB=$(2) SPARE_RECORD=$(3) SPARE_REACH=$(4) REPORT_DIR=$(OWN_CHECKS)/spares_$(1)); \
+             LAYOUT_DB=$(2) SPARE_RECORD=$(3) SPARE_REACH=$(4) SPARE_USED=$(5) REPORT_DIR=$(OWN_CHECKS)/spares_$(1)); \
          exit $$status
 
-slice-spares: scripts/spare_check.tcl flow/spare_members.tcl
-	$(call spares,slice,$(SLICE_FINAL_DB),$(SLICE_LAYOUT)/spare_places.txt,$(SLICE_SPARE_REACH))
+SPARE_CHECK_SCRIPTS := scripts/spare_check.tcl flow/spare_members.tcl flow/spare_use.tcl
 
-top-spares: scripts/spare_check.tcl flow/spare_members.tcl
-	$(call spares,top,$(TOP_ECO_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH))
+slice-spares: $(SPARE_CHECK_SCRIPTS) $(SLICE_SPARE_USED)
+	$(call spares,slice,$(SLICE_FINAL_DB),$(SLICE_LAYOUT)/spare_places.txt,$(SLICE_SPARE_REACH),$(SLICE_SPARE_USED))
+
+top-spares: $(SPARE_CHECK_SCRIPTS) $(TOP_SPARE_USED)
+	$(call spares,top,$(TOP_ECO_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH),$(TOP_SPARE_USED))
 
 # A copy of the final slice without the cluster spare_05 must fail.
-spares-fails: scripts/spare_check.tcl tests/cases/spares_cluster_removed/remove_cluster.tcl
+spares-fails: $(SPARE_CHECK_SCRIPTS) tests/cases/spares_cluster_removed/remove_cluster.tcl
 	rm -rf $(OWN_CHECKS)/spares_fails
 	mkdir -p $(OWN_CHECKS)/spares_fails
 	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/spares_fails/cluster_removed.odb \
 	    $(call layout_script,tests/cases/spares_cluster_removed/remove_cluster.tcl,$(OWN_CHECKS)/spares_fails/build.log)
 	if LAYOUT_DB=$(OWN_CHECKS)/spares_fails/cluster_removed.odb SPARE_RECORD=$(SLICE_LAYOUT)/spare_places.txt \
-	    SPARE_REACH=$(SLICE_SPARE_REACH) REPORT_DIR=$(OWN_CHECKS)/spares_fails \
+	    SPARE_REACH=$(SLICE_SPARE_REACH) SPARE_USED= REPORT_DIR=$(OWN_CHECKS)/spares_fails \
 	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/spare_check.tcl \
 	    > $(OWN_CHECKS)/spares_fails/run.log 2>&1; then \
 	    echo "FAIL spares-fails: the database without spare_05 passed"; exit 1; \
@@ -236,6 +240,34 @@ spares-fails: scripts/spare_check.tcl tests/cases/spares_cluster_removed/remove_
 	grep -h '^fault: spare_05_dff0 was placed and is gone' $(OWN_CHECKS)/spares_fails/run.log
 	grep -h '^FAIL spares: ' $(OWN_CHECKS)/spares_fails/run.log
 	@echo "PASS spares-fails: the removed cluster was found"
+
+# A copy of the final top whose spare_10_nand0 drives spare_10_inv0 must
+# fail while no list names the pair, and pass once one does.
+SPARES_USED_CASE := tests/cases/spares_unlisted_use
+
+.PHONY: spares-used-fails
+spares-used-fails: $(SPARE_CHECK_SCRIPTS) $(SPARES_USED_CASE)/use_pair.tcl $(SPARES_USED_CASE)/used_pair.tsv
+	rm -rf $(OWN_CHECKS)/spares_used_fails
+	mkdir -p $(OWN_CHECKS)/spares_used_fails
+	LAYOUT_DB=$(TOP_ECO_FINAL_DB) BAD_DB=$(OWN_CHECKS)/spares_used_fails/pair_used.odb \
+	    $(call layout_script,$(SPARES_USED_CASE)/use_pair.tcl,$(OWN_CHECKS)/spares_used_fails/build.log)
+	if LAYOUT_DB=$(OWN_CHECKS)/spares_used_fails/pair_used.odb SPARE_RECORD=$(TOP_LAYOUT)/spare_places.txt \
+	    SPARE_REACH=$(TOP_SPARE_REACH) SPARE_USED= REPORT_DIR=$(OWN_CHECKS)/spares_used_fails/unlisted \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/spare_check.tcl \
+	    > $(OWN_CHECKS)/spares_used_fails/unlisted.log 2>&1; then \
+	    echo "FAIL spares-used-fails: the unlisted use of spare_10_nand0 passed"; exit 1; \
+	fi
+	grep -h '^fault: spare_10_nand0 is in use and not listed as used: Y drives spare_10_inv0/A$$' \
+	    $(OWN_CHECKS)/spares_used_fails/unlisted.log
+	grep -h '^fault: spare_10_inv0 is in use and not listed as used: ' $(OWN_CHECKS)/spares_used_fails/unlisted.log
+	grep -h '^FAIL spares: ' $(OWN_CHECKS)/spares_used_fails/unlisted.log
+	LAYOUT_DB=$(OWN_CHECKS)/spares_used_fails/pair_used.odb SPARE_RECORD=$(TOP_LAYOUT)/spare_places.txt \
+	    SPARE_REACH=$(TOP_SPARE_REACH) SPARE_USED=$(SPARES_USED_CASE)/used_pair.tsv \
+	    REPORT_DIR=$(OWN_CHECKS)/spares_used_fails/listed \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/spare_check.tcl \
+	    > $(OWN_CHECKS)/spares_used_fails/listed.log 2>&1 || { tail -5 $(OWN_CHECKS)/spares_used_fails/listed.log; exit 1; }
+	grep -h '^PASS spares: .*, 2 used, ' $(OWN_CHECKS)/spares_used_fails/listed.log
+	@echo "PASS spares-used-fails: the unlisted use was found and the listed one passed"
 
 # The pictures are generated from the hand-off GDS and spare maps of a
 # build folder and committed.

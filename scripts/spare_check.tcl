@@ -3,6 +3,7 @@
 # ==============================================================
 
 source [file join [file dirname [info script]] .. flow spare_members.tcl]
+source [file join [file dirname [info script]] .. flow spare_use.tcl]
 
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -15,6 +16,11 @@ set faults {}
 proc fault {text} {
     lappend ::faults $text
     puts "fault: $text"
+}
+
+lassign [read_spare_used] used unread
+foreach line $unread {
+    fault "used list $line"
 }
 
 # --------------------------------------------------------------
@@ -71,46 +77,33 @@ foreach kind [lsort [dict keys $kinds]] {
 if {[llength $full] == 0} { fault "no full spare cluster" }
 
 # --------------------------------------------------------------
-# Ties, clock pins and open outputs
+# Ties, clock pins and open outputs of the unused spares
 # --------------------------------------------------------------
 
 foreach prefix [dict keys $clusters] {
     foreach {member cell row inputs} $::spare_members {
-        set inst [$block findInst ${prefix}_$member]
-        if {$inst eq "NULL"} continue
+        set name ${prefix}_$member
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $used $name]} continue
 
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            set pin  [$mterm getName]
-            set net  [$iterm getNet]
-            if {[$mterm getIoType] eq "OUTPUT"} {
-                if {$net eq "NULL"} continue
-                foreach other [$net getITerms] {
-                    if {$other eq $iterm} continue
-                    set load [[$other getInst] getName]
-                    if {[dict exists $::spare_tie_outputs $cell] && [string match ${prefix}_* $load]} continue
-                    fault "${prefix}_$member/$pin drives $load/[[$other getMTerm] getName]"
-                }
-                if {[llength [$net getBTerms]]} { fault "${prefix}_$member/$pin drives a port" }
-                continue
-            }
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"} continue
+            set pin [$mterm getName]
+            set net [$iterm getNet]
             if {$net eq "NULL"} {
-                fault "${prefix}_$member/$pin is open"
-                continue
-            }
-            if {$pin eq "CLK"} {
+                fault "$name/$pin is open"
+            } elseif {$pin eq "CLK"} {
                 set driver [$net getFirstOutput]
                 if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
-                    fault "${prefix}_$member/CLK is not on a leaf of the clock tree ([$net getName])"
+                    fault "$name/CLK is not on a leaf of the clock tree ([$net getName])"
                 }
-                continue
             }
-            set tie [dict get $inputs $pin]
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[$driver getInst] getName] ne "${prefix}_$tie"} {
-                fault "${prefix}_$member/$pin is not held by ${prefix}_$tie"
-            }
+        }
+
+        set uses [spare_uses $inst]
+        if {[llength $uses]} {
+            fault "$name is in use and not listed as used: [join $uses {, }]"
         }
     }
 }
@@ -118,7 +111,7 @@ foreach prefix [dict keys $clusters] {
 # Tie fanout
 foreach prefix [dict keys $clusters] {
     foreach {member cell row inputs} $::spare_members {
-        if {![dict exists $::spare_tie_outputs $cell]} continue
+        if {![dict exists $::spare_tie_outputs $cell] || [dict exists $used ${prefix}_$member]} continue
         set inst [$block findInst ${prefix}_$member]
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm [dict get $::spare_tie_outputs $cell]] getNet]
@@ -164,6 +157,25 @@ foreach prefix [dict keys $clusters] {
     }
 }
 puts "placement record: [dict size $recorded] spare cells, $moved moved or removed"
+
+# --------------------------------------------------------------
+# Used spares
+# --------------------------------------------------------------
+
+# A used spare that is gone or moved has its fault above.
+dict for {name entry} $used {
+    lassign $entry cell role
+    set inst [$block findInst $name]
+    if {![dict exists $recorded $name]} {
+        fault "$name is listed as used and is not a spare of the placement record"
+    } elseif {[lindex [dict get $recorded $name] 0] ne $cell} {
+        fault "$name is listed as used as a $cell and was placed as a [lindex [dict get $recorded $name] 0]"
+    } elseif {$inst ne "NULL" && ![llength [spare_uses $inst]]} {
+        fault "$name is listed as used and is idle, its inputs tied and its outputs unloaded"
+    }
+    puts [format "  %-18s %-18s %s" $name $cell $role]
+}
+puts "used spares: [dict size $used]"
 
 # --------------------------------------------------------------
 # Reach from every row position
@@ -238,12 +250,14 @@ if {$worst > $reach} {
 # --------------------------------------------------------------
 
 set map [open $report_dir/spare_map.tsv w]
-puts $map "instance\tcell\tx_um\ty_um\torient"
+puts $map "instance\tcell\tx_um\ty_um\torient\tuse"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![string match spare_* [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set use [expr {[dict exists $used $name] ? "used [lindex [dict get $used $name] 1]" : "free"}]
     set box [$inst getBBox]
-    puts $map [format "%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [[$inst getMaster] getName] \
-                   [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+    puts $map [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" $name [[$inst getMaster] getName] \
+                   [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient] $use]
 }
 close $map
 
@@ -251,10 +265,10 @@ close $map
 # Verdict
 # --------------------------------------------------------------
 
-set summary [format "%d full clusters, %d spare cells, farthest row position %.1f um" \
-                 [llength $full] $spare_cells [expr {$worst / $dbu}]]
+set summary [format "%d full clusters, %d spare cells, %d used, farthest row position %.1f um" \
+                 [llength $full] $spare_cells [dict size $used] [expr {$worst / $dbu}]]
 if {[llength $faults]} {
     puts "FAIL spares: [llength $faults] faults, $summary"
     exit 1
 }
-puts "PASS spares: $summary, every input tied, no output loaded, none moved"
+puts "PASS spares: $summary, every unused spare tied and unloaded, none moved"
