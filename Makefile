@@ -15,6 +15,7 @@ include flow/metal.mk
 include flow/handoff.mk
 include tools/checks.mk
 include scripts/signoff.mk
+include scripts/masks.mk
 include scripts/integration.mk
 include scripts/decks.mk
 
