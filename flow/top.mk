@@ -223,6 +223,18 @@ TOP_ECO_LANDING := CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYER
                    ROUTE_CLOSURE_PASSES=3 ROUTE_SETUP_MARGIN=0.05 ROUTE_HOLD_MARGIN=0.05 \
                    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
+# The signed-off top is the metal-only change of the base (flow/metal.mk).
+# Its edit stage is the flow variant metal, whose database stands in as
+# 6_1_fill.odb as the ECO's does.
+TOP_METAL_DIR      := $(TOP_BUILD)/metal
+TOP_METAL_RESULTS  := $(TOP_LAYOUT)/results/ihp-sg13g2/nbldpc_top/metal
+TOP_METAL_DB       := $(TOP_METAL_RESULTS)/6_1_fill.odb
+TOP_METAL_FINAL_DB := $(TOP_METAL_RESULTS)/6_final.odb
+TOP_METAL_DEF      := $(TOP_METAL_DIR)/final.def
+TOP_METAL_GDS      := $(TOP_METAL_DIR)/final.gds
+TOP_METAL_REPORTS  := $(TOP_BUILD)/reports/metal
+TOP_SPARE_USED     := $(TOP_METAL_REPORTS)/used_spares.tsv
+
 top-eco: $(TOP_ECO_FINAL_DB)
 
 # The clock check of the routed database lists the trunk nets off their
@@ -271,14 +283,14 @@ $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(call content,$(TOP_STAMPS),$(SLICE_FINAL_GD
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # The picture is generated and committed beside this rule.
-top-picture: $(TOP_FINAL_DEF)
+top-picture: $(TOP_METAL_DEF)
 	mkdir -p $(dir $(TOP_PICTURE))
-	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_top.png \
+	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_METAL_DEF) PICTURE=$(BUILD)/nbldpc_top.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	cp $(BUILD)/nbldpc_top.png $(TOP_PICTURE)
 
 # Layout checks of sign-off, for a run between layouts.
-top-signoff-layout: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
+top-signoff-layout: $(TOP_METAL_DEF) $(TOP_METAL_GDS)
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 	    --out build/signoff/top_layout
 
@@ -292,7 +304,7 @@ TOP_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p
                                       $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
                                       $(SLICE_FAST_LIB)
 
-top-clock-slew: $(TOP_FINAL_DEF)
+top-clock-slew: $(TOP_METAL_DEF)
 	for corner in $(SLICE_CORNERS); do \
 	    case $$corner in \
 	        aged_slow_1p08V_125C) libs="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" ;; \
@@ -301,8 +313,8 @@ top-clock-slew: $(TOP_FINAL_DEF)
 	    esac; \
 	    for mode in func shift; do \
 	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$$libs" \
-	        LAYOUT_DB=$(TOP_ECO_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
-	        LAYOUT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	        LAYOUT_DB=$(TOP_METAL_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	        LAYOUT_SPEF=$(TOP_METAL_RESULTS)/6_final.spef \
 	        $(call layout_script,flow/top_clock_slew.tcl,$(TOP_BUILD)/clock_slew_$${corner}_$$mode.log); \
 	        tail -2 $(TOP_BUILD)/clock_slew_$${corner}_$$mode.log; \
 	    done; \
@@ -319,21 +331,22 @@ TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(addprefix $(TOP_VIEWS)/nbldpc_top,.v .pg.v .
 
 top-views: $(TOP_VIEW_LEF)
 
-# The views come from the database after the ECO, as at the slice: the
-# netlists and parasitics from the database itself, each mode's
-# stand-alone SDC resolved on it at the aged slow corner, and every
-# corner's timing view from the functional one.
-$(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
+# The views come from the database after the metal-only change, as at
+# the slice from its final database: the netlists and parasitics from
+# the database itself, each mode's stand-alone SDC resolved on it at the
+# aged slow corner, and every corner's timing view from the functional
+# one.
+$(TOP_VIEW_LEF): $(TOP_METAL_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
                                                     $(SLICE_TIMING_VIEWS) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
                                                     flow/views_top.tcl)
 	rm -f $(TOP_VIEW_FILES) $@.part
 	mkdir -p $(TOP_VIEWS)
-	LAYOUT_DB=$(TOP_ECO_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
+	LAYOUT_DB=$(TOP_METAL_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
 	    $(call layout_script,flow/handoff_netlist.tcl,$(TOP_VIEWS)/netlist.log)
 	for mode in func shift; do \
 	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_top.$$mode.sdc \
 	    HANDOFF_SDC=$(TOP_VIEWS)/nbldpc_top.$$mode.sdc VIEW_LIBS="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" \
-	    LAYOUT_DB=$(TOP_ECO_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
+	    LAYOUT_DB=$(TOP_METAL_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
 	    $(call layout_script,flow/handoff_sdc.tcl,$(TOP_VIEWS)/sdc_$$mode.log); \
 	done
 	for corner in $(SLICE_CORNERS); do \
@@ -342,7 +355,7 @@ $(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC
 	        typ_1p20V_25C)        libs="$(TOP_VIEW_LIBS_typ_1p20V_25C)"; lef= ;; \
 	        fast_1p32V_m40C)      libs="$(TOP_VIEW_LIBS_fast_1p32V_m40C)"; lef= ;; \
 	    esac; \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(TOP_ECO_FINAL_DB) \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(TOP_METAL_FINAL_DB) \
 	    VIEW_SDC=$(TOP_VIEWS)/nbldpc_top.func.sdc VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef VIEW_DIR=$(TOP_VIEWS) \
 	    VIEW_LEF=$$lef \
 	    $(call layout_script,flow/views_top.tcl,$(TOP_VIEWS)/views_$$corner.log); \

@@ -10,11 +10,11 @@ OWN_CHECKS ?= build/own_checks
 # Layers of the changed top against the released base
 # --------------------------------------------------------------
 
-MASK_BASE_GDS ?= build/nbldpc_top/final.gds
-MASK_NEW_GDS  ?= build/nbldpc_top/final.gds
+MASK_BASE_GDS ?= $(TOP_FINAL_GDS)
+MASK_NEW_GDS  ?= $(TOP_METAL_GDS)
 MASK_DIR      := $(OWN_CHECKS)/masks
 
-masks: scripts/gds_layers.py
+masks: scripts/gds_layers.py $(MASK_BASE_GDS) $(MASK_NEW_GDS)
 	mkdir -p $(MASK_DIR)
 	status=0; \
 	python3 scripts/gds_layers.py --base $(MASK_BASE_GDS) --new $(MASK_NEW_GDS) --list $(MASK_DIR)/mask_list.tsv \
@@ -30,7 +30,7 @@ masks: scripts/gds_layers.py
 # fail, naming that instance and its contacts.
 MASK_FAIL_DIR := $(OWN_CHECKS)/masks_fails
 
-masks-fails: scripts/gds_layers.py tests/cases/gds_cell_moved/move_cell.py
+masks-fails: scripts/gds_layers.py tests/cases/gds_cell_moved/move_cell.py $(MASK_BASE_GDS)
 	mkdir -p $(MASK_FAIL_DIR)
 	python3 tests/cases/gds_cell_moved/move_cell.py $(MASK_BASE_GDS) $(MASK_FAIL_DIR)/cell_moved.gds \
 	    > $(MASK_FAIL_DIR)/build.log 2>&1

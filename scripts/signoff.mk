@@ -162,7 +162,7 @@ slice-clock-layers: scripts/clock_layers.tcl
 	$(call clock_layers,slice,$(SLICE_FINAL_DB),Metal3 Metal4,clk_core)
 
 top-clock-layers: scripts/clock_layers.tcl
-	$(call clock_layers,top,$(TOP_ECO_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
+	$(call clock_layers,top,$(TOP_METAL_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
 
 # Copies of the routed slice with one trunk net on a 20 um Metal2 wire,
 # and on a 3 um taper on Metal3.
@@ -223,7 +223,7 @@ slice-spares: $(SPARE_CHECK_SCRIPTS) $(SLICE_SPARE_USED)
 	$(call spares,slice,$(SLICE_FINAL_DB),$(SLICE_LAYOUT)/spare_places.txt,$(SLICE_SPARE_REACH),$(SLICE_SPARE_USED))
 
 top-spares: $(SPARE_CHECK_SCRIPTS) $(TOP_SPARE_USED)
-	$(call spares,top,$(TOP_ECO_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH),$(TOP_SPARE_USED))
+	$(call spares,top,$(TOP_METAL_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH),$(TOP_SPARE_USED))
 
 # A copy of the final slice without the cluster spare_05 must fail.
 spares-fails: $(SPARE_CHECK_SCRIPTS) tests/cases/spares_cluster_removed/remove_cluster.tcl
@@ -342,13 +342,15 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
           echo "$$result $(1)" | tee -a $(VERDICTS); \
           grep -h -E '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_DIR)/$(1).log | sed 's/^/    /' || tail -5 $(SIGNOFF_DIR)/$(1).log
 
-SIGNOFF_BUILD  := slice-views slice-gds top-gds
+SIGNOFF_BUILD  := slice-views slice-gds top-gds base-check top-metal-gds
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
-                  slice-check top-check slice-spares top-spares final-scan-sim xcheck readme-figures
+                  slice-check top-check top-metal-check slice-spares top-spares masks final-scan-sim xcheck \
+                  readme-figures
 
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
-SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails
+SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails \
+                  spares-used-fails base-check-fails masks-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)

@@ -9,10 +9,21 @@ design  = "design.json"
 # every tool gets three times its usual time-out.
 patience = 3
 
+# The top is release 1.2's layout with a metal-only change: the changed
+# RTL's netlist, and the layout of the edit stage.
 [files]
-synth = "build/nbldpc_top/synth/synth.v"
-def   = "build/nbldpc_top/final.def"
-gds   = "build/nbldpc_top/final.gds"
+synth = "build/nbldpc_top/metal/synth/synth.v"
+def   = "build/nbldpc_top/metal/final.def"
+gds   = "build/nbldpc_top/metal/final.gds"
+
+# The base is release 1.2's top, rebuilt and checked against its DEF's
+# digest. The change rewires spares and existing cells on Metal1 to
+# Metal3 and their vias alone.
+[frozen]
+start  = "build/nbldpc_top/final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 changes the top by metal and via masks alone on release 1.2's base layers"
 
 # --------------------------------------------------------------
 # Corners and macros
