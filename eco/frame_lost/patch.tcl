@@ -21,11 +21,12 @@ eco_use spare_18_mux0  {hold multiplexer of u_input.frame_lost[0]}
 eco_use spare_04_dff0  {u_input.frame_lost[1]}
 eco_use spare_04_mux0  {hold multiplexer of u_input.frame_lost[1]}
 eco_use spare_04_dff1  u_sequencer.lost
-eco_use spare_04_inv0  {buffer select of u_sequencer.lost}
-eco_use spare_04_nor0  {buffer select of u_sequencer.lost}
-eco_use spare_04_aoi0  {buffer select of u_sequencer.lost}
-eco_use spare_04_nand0 {hold multiplexer of u_sequencer.lost}
+eco_use spare_04_xor0  {buffer select of u_sequencer.lost}
+eco_use spare_04_nand0 {buffer select of u_sequencer.lost}
+eco_use spare_04_xnor0 {buffer select of u_sequencer.lost}
+eco_use spare_04_nand1 {hold multiplexer of u_sequencer.lost}
 eco_use spare_04_oai0  {hold multiplexer of u_sequencer.lost}
+eco_use spare_04_aoi0  {hold multiplexer of u_sequencer.lost}
 eco_use spare_04_buf0  {driver of u_hd_buffer.status[7] D}
 
 # --------------------------------------------------------------
@@ -109,40 +110,47 @@ eco_connect    spare_04_dff0 Q {u_input.frame_lost\[1\]}
 # Sequencer copy u_sequencer.lost, cluster spare_04
 # --------------------------------------------------------------
 
-# inverted copy of the decoded buffer's bit
-eco_disconnect spare_04_inv0 A
-eco_connect    spare_04_inv0 A {u_input.frame_lost\[0\]}
-eco_connect    spare_04_inv0 Y eco_frame_lost0_n
+# The copy of the decode buffer is frame_lost[0] XOR (decode_buffer AND
+# the two copies' XOR), so that decode_buffer, whose driver has a
+# fanout of 7, takes one load.
+eco_disconnect spare_04_xor0 A
+eco_disconnect spare_04_xor0 B
+eco_connect    spare_04_xor0 A {u_input.frame_lost\[0\]}
+eco_connect    spare_04_xor0 B {u_input.frame_lost\[1\]}
+eco_connect    spare_04_xor0 X eco_frame_lost_differ
 
-eco_disconnect spare_04_nor0 A
-eco_disconnect spare_04_nor0 B
-eco_connect    spare_04_nor0 A u_sequencer.decode_buffer
-eco_connect    spare_04_nor0 B eco_frame_lost0_n
-eco_connect    spare_04_nor0 Y eco_lost_buffer0
+eco_disconnect spare_04_nand0 A
+eco_disconnect spare_04_nand0 B
+eco_connect    spare_04_nand0 A u_sequencer.decode_buffer
+eco_connect    spare_04_nand0 B eco_frame_lost_differ
+eco_connect    spare_04_nand0 Y eco_lost_other_n
+
+eco_disconnect spare_04_xnor0 A
+eco_disconnect spare_04_xnor0 B
+eco_connect    spare_04_xnor0 A {u_input.frame_lost\[0\]}
+eco_connect    spare_04_xnor0 B eco_lost_other_n
+eco_connect    spare_04_xnor0 Y eco_lost_select
+
+# Hold multiplexer on the frame-start enable of the sequencer's limit
+# and early-stop registers (_02621_, inverted in _02622_). The OAI21 and
+# the AOI21 serve as NAND2s with one input left on its tie-low.
+eco_disconnect spare_04_nand1 A
+eco_disconnect spare_04_nand1 B
+eco_connect    spare_04_nand1 A eco_lost_select
+eco_connect    spare_04_nand1 B _02621_
+eco_connect    spare_04_nand1 Y eco_lost_load_n
+
+eco_disconnect spare_04_oai0 A1
+eco_disconnect spare_04_oai0 B1
+eco_connect    spare_04_oai0 A1 _02622_
+eco_connect    spare_04_oai0 B1 u_sequencer.lost
+eco_connect    spare_04_oai0 Y  eco_lost_keep_n
 
 eco_disconnect spare_04_aoi0 A1
 eco_disconnect spare_04_aoi0 A2
-eco_disconnect spare_04_aoi0 B1
-eco_connect    spare_04_aoi0 A1 u_sequencer.decode_buffer
-eco_connect    spare_04_aoi0 A2 {u_input.frame_lost\[1\]}
-eco_connect    spare_04_aoi0 B1 eco_lost_buffer0
-eco_connect    spare_04_aoi0 Y  eco_lost_select_n
-
-# Hold multiplexer on the inverted frame-start enable of the
-# sequencer's limit and early-stop registers (_02622_).
-eco_disconnect spare_04_nand0 A
-eco_disconnect spare_04_nand0 B
-eco_connect    spare_04_nand0 A _02622_
-eco_connect    spare_04_nand0 B u_sequencer.lost
-eco_connect    spare_04_nand0 Y eco_lost_keep_n
-
-eco_disconnect spare_04_oai0 A1
-eco_disconnect spare_04_oai0 A2
-eco_disconnect spare_04_oai0 B1
-eco_connect    spare_04_oai0 A1 eco_lost_select_n
-eco_connect    spare_04_oai0 A2 _02622_
-eco_connect    spare_04_oai0 B1 eco_lost_keep_n
-eco_connect    spare_04_oai0 Y  eco_lost_next
+eco_connect    spare_04_aoi0 A1 eco_lost_load_n
+eco_connect    spare_04_aoi0 A2 eco_lost_keep_n
+eco_connect    spare_04_aoi0 Y  eco_lost_next
 
 # flop on the synchronized core reset
 eco_disconnect spare_04_dff1 D
@@ -173,12 +181,12 @@ eco_connect    {u_hd_buffer.status\[7\]$_DFF_P_} D eco_lost_status
 eco_disconnect spare_18_dff0 SCD
 eco_disconnect spare_18_dff0 SCE
 eco_connect    spare_18_dff0 SCD {u_input.gen_stage\[1\].buffer}
-eco_connect    spare_18_dff0 SCE net16563
+eco_connect    spare_18_dff0 SCE net16562
 
 eco_disconnect spare_18_dff1 SCD
 eco_disconnect spare_18_dff1 SCE
 eco_connect    spare_18_dff1 SCD u_input.lost_pending
-eco_connect    spare_18_dff1 SCE net16563
+eco_connect    spare_18_dff1 SCE net16562
 
 eco_disconnect {u_sequencer.decode_buffer$_DFFE_PP0P_} SCD
 eco_connect    {u_sequencer.decode_buffer$_DFFE_PP0P_} SCD {u_input.frame_lost\[0\]}
