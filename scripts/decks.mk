@@ -43,11 +43,15 @@ $(ANTENNA_DECK): scripts/antenna_strict.py $(ANTENNA_KIT)
 	$(PYTHON) scripts/antenna_strict.py deck --out $@
 
 # Each level records its exit status and run time beside its report,
-# and the summary judges them. Run with -j2 to check both at once.
+# and the summary judges them. Run with -j2 to check both at once. The
+# top is checked as changed by metal alone.
+ANTENNA_GDS_slice := $(SLICE_FINAL_GDS)
+ANTENNA_GDS_top   := $(TOP_METAL_GDS)
+
 antenna-strict-slice antenna-strict-top: antenna-strict-%: $(ANTENNA_DECK)
 	rm -f $(ANTENNA_DIR)/$*.lyrdb $(ANTENNA_DIR)/$*.log $(ANTENNA_DIR)/$*.run
 	start=$$(date +%s); status=0; \
-	$(KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(BUILD)/nbldpc_$*/final.gds -rd topcell=nbldpc_$* \
+	$(KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS_$*) -rd topcell=nbldpc_$* \
 	    -rd report=$(ANTENNA_DIR)/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 || status=$$?; \
 	echo "status=$$status seconds=$$(( $$(date +%s) - start ))" > $(ANTENNA_DIR)/$*.run
 

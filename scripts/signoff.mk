@@ -281,6 +281,22 @@ spare-pictures: scripts/spare_picture.py
 	    --spares $(SPARE_PICTURE_BUILD)/nbldpc_top/handoff/nbldpc_top.spares.tsv \
 	    --out doc/images/spares_nbldpc_top.png --width 1000 --grow 15
 
+# The record of the metal-only change, drawn from the changed top's final
+# DEF and GDS, its list of used spares and its touched nets. The picture is
+# generated and committed. Each mark is INSTANCE=LABEL.
+METAL_PICTURE_DEF   ?= $(TOP_METAL_DEF)
+METAL_PICTURE_GDS   ?= $(TOP_METAL_GDS)
+METAL_PICTURE_USED  ?= $(TOP_SPARE_USED)
+METAL_PICTURE_NETS  ?= $(TOP_METAL_REPORTS)/touched_nets.txt
+METAL_PICTURE_MARKS ?= u_hd_buffer.status\[7\]$$_DFF_P_=u_hd_buffer.status[7]
+
+.PHONY: metal-picture
+metal-picture: scripts/metal_picture.py
+	python3 scripts/metal_picture.py --def $(METAL_PICTURE_DEF) --gds $(METAL_PICTURE_GDS) \
+	    --used $(METAL_PICTURE_USED) --nets $(METAL_PICTURE_NETS) \
+	    $(foreach mark,$(METAL_PICTURE_MARKS),--mark '$(mark)') \
+	    --out doc/images/metal_change_nbldpc_top.png --width 1200
+
 # --------------------------------------------------------------
 # Pictures of the clock landings
 # --------------------------------------------------------------
