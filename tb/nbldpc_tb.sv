@@ -67,8 +67,10 @@ module nbldpc_tb;
         logic [3:0]  set;
         logic [3:0]  frame;
         logic [15:0] number;
+        logic        lost;
         logic        optional;
         logic        duplicate;
+        logic        resent;
     } frame_t;
 
     // ==========================================================
@@ -324,7 +326,7 @@ module nbldpc_tb;
         $readmemh("tests/cases/marginal.expect.hex", marginal_words);
         $readmemh("tests/cases/zeroflag.expect.hex", zeroflag_words);
 
-        // every line present, status words with a zero frame number
+        // every line present, status words with a zero frame number and bit 7 clear
         for (int set = 0; set < SETS; set++) begin
             int limit;
             limit = 10;
@@ -343,6 +345,10 @@ module nbldpc_tb;
                 end
                 if (case_word(set, frame, 0) >> 16 != 0) begin
                     fail($sformatf("tests/cases/%s.expect.hex: frame %0d status has a frame number",
+                                   set_name(set), frame));
+                end
+                if (case_word(set, frame, 0) & 32'h80) begin
+                    fail($sformatf("tests/cases/%s.expect.hex: frame %0d status has bit 7 set",
                                    set_name(set), frame));
                 end
 
@@ -372,10 +378,16 @@ module nbldpc_tb;
     int     input_symbol  = 0;
     int     frame_number  = 0;
 
+    // frame lost flag, from the stimulus alone
+    logic   lost_pending     = 1'b0;
+    logic   receiving_lost   = 1'b0;
+    longint frames_discarded = 0;
+
     longint beats_offered    = 0;
     longint beats_accepted   = 0;
     longint beats_dropped    = 0;
     longint stall_edges      = 0;
+    longint discard_stall_edges = 0;
     longint last_input_cycle = 0;
     int     core_edges_since_release = 0;
     int     core_edges_in_reset      = 0;
@@ -386,17 +398,26 @@ module nbldpc_tb;
     task automatic accept_beat(beat_t beat);
         beats_accepted++;
         if (beat.is_config) begin
+            if (input_synced && input_symbol > 0) begin
+                lost_pending = 1'b1;
+                frames_discarded++;
+            end
             input_synced = 1'b1;
             input_symbol = 0;
         end else if (!input_synced) begin
             beats_dropped++;
         end else begin
+            if (input_symbol == 0) begin
+                receiving_lost = lost_pending;
+                lost_pending = 1'b0;
+            end
             input_symbol++;
             if (input_symbol == SYMBOLS) begin
                 if (!beat.last) begin
                     fail("bench framing out of step: 256 beats without a frame end");
                 end
-                expected_queue.push_back({beat.set, beat.frame, 16'(frame_number), 1'b0, 1'b0});
+                expected_queue.push_back({beat.set, beat.frame, 16'(frame_number), receiving_lost,
+                                          1'b0, 1'b0, 1'b0});
                 frame_number++;
                 last_input_cycle = core_cycle;
                 input_symbol = 0;
@@ -453,6 +474,7 @@ module nbldpc_tb;
             input_synced = 1'b0;
             input_symbol = 0;
             frame_number = 0;
+            lost_pending = 1'b0;
         end else begin
             core_edges_in_reset = 0;
             core_edges_since_release++;
@@ -473,6 +495,9 @@ module nbldpc_tb;
                 accept_beat(offered_beat);
             end else if (in_valid && rst_core_n === 1'b1) begin
                 stall_edges++;
+                if (offered_beat.is_config && input_synced && input_symbol > 0) begin
+                    discard_stall_edges++;
+                end
             end
             if (!in_valid || in_ready === 1'b1) begin
                 offer_next_beat();
@@ -518,6 +543,12 @@ module nbldpc_tb;
         queue_metric_beats(set, frame, SYMBOLS);
     endtask
 
+    // the first beats of a frame, which the next packet discards
+    task automatic queue_discarded(int set, int frame, int count);
+        queue_config(frame_config(set, frame));
+        queue_metric_beats(set, frame, count);
+    endtask
+
     task automatic wait_source_idle();
         while (source_queue.size() > 0 || in_valid === 1'b1 || gap_left > 0) begin
             core_tick();
@@ -542,6 +573,8 @@ module nbldpc_tb;
     longint words_accepted   = 0;
     longint words_checked    = 0;
     longint frames_checked   = 0;
+    longint lost_frames_checked  = 0;
+    longint lost_resends_checked = 0;
     longint completion_cycles [$];
     frame_t last_completed   = '0;
     real    last_completion_ns = -1.0e9;
@@ -567,6 +600,7 @@ module nbldpc_tb;
         word = case_word(entry.set, entry.frame, index);
         if (index == 0) begin
             word[31:16] = entry.number;
+            word[7]     = entry.lost;
         end
         return word;
     endfunction
@@ -644,6 +678,12 @@ module nbldpc_tb;
             word_index = 0;
             head_presented = 1'b0;
             frames_checked++;
+            if (head.lost) begin
+                lost_frames_checked++;
+                if (head.duplicate || head.resent) begin
+                    lost_resends_checked++;
+                end
+            end
             completion_cycles.push_back(core_cycle);
             last_completed = head;
             last_completion_ns = $realtime;
@@ -670,6 +710,10 @@ module nbldpc_tb;
                 head = last_completed;
                 head.optional = 1'b1;
                 head.duplicate = 1'b1;
+                expected_queue.push_front(head);
+            end else if (expected_queue.size() > 0 && (word_index > 0 || head_presented)) begin
+                head = expected_queue.pop_front();
+                head.resent = 1'b1;
                 expected_queue.push_front(head);
             end
             word_index = 0;
@@ -765,6 +809,14 @@ module nbldpc_tb;
         if (out_valid !== 1'b0) begin
             fail("out_valid high with no frame due");
         end
+    endtask
+
+    task automatic expect_lost_frames(longint start, int count, string what);
+        if (lost_frames_checked - start != longint'(count)) begin
+            fail($sformatf("%s: %0d frames checked with bit 7 set, %0d expected", what,
+                           lost_frames_checked - start, count));
+        end
+        $display("%s: %0d frames checked with bit 7 set", what, count);
     endtask
 
     // ==========================================================
@@ -933,6 +985,9 @@ module nbldpc_tb;
             POINT_STALLED:     ready_word_limit = words_accepted + value;
             default:           ready_word_limit = words_accepted + EXPECT_LINES;
         endcase
+
+        // frame N goes out with bit 7 set
+        queue_discarded(SET_CLEAN, frame_m, 1 + frame_number % 32);
         queue_frame(SET_CLEAN, frame_n);
         wait_source_idle();
 
@@ -996,10 +1051,15 @@ module nbldpc_tb;
     endtask
 
     // Core reset at beat 100 with the source running. Metric beats before
-    // the first configuration packet are dropped, after power-up as well.
+    // the first configuration packet are dropped, after power-up as well,
+    // and no frame of the run reports a loss.
     task automatic run_core_reset();
         longint target;
-        watchdog_cycles = 20000;
+        longint lost_before;
+        watchdog_cycles = 24000;
+
+        // beats dropped before the first packet are no lost frame
+        lost_before = lost_frames_checked;
         queue_metric_beats(SET_NOISY, 5, 12);
         queue_frame(SET_CLEAN, 0);
         wait_output_idle();
@@ -1017,6 +1077,21 @@ module nbldpc_tb;
         if (beats_dropped < 12 + SYMBOLS - 100) begin
             fail($sformatf("only %0d beats dropped", beats_dropped));
         end
+
+        // A core reset clears a pending loss. The wait lets the packet
+        // pass the pin registers, which the reset would otherwise clear.
+        queue_discarded(SET_CLEAN, 2, 30);
+        queue_config(frame_config(SET_CLEAN, 3));
+        wait_source_idle();
+        wait_core_cycles(4);
+        if (!lost_pending) begin
+            fail("no loss pending before the core reset");
+        end
+        wait_core_fraction();
+        pulse_core_reset();
+        queue_frame(SET_CLEAN, 3);
+        wait_output_idle();
+        expect_lost_frames(lost_before, 0, "first frames after a core reset");
     endtask
 
     // Framer reset alone at one step of the hand-off; the frame is sent
@@ -1035,6 +1110,9 @@ module nbldpc_tb;
             POINT_STALLED:     ready_word_limit = words_accepted + value;
             default:           ready_word_limit = UNLIMITED;
         endcase
+
+        // the frame, and any copy sent again, carries bit 7 set
+        queue_discarded(SET_CLEAN, (frame + 1) % CLEAN_FRAMES, 1 + frame_number % 32);
         queue_frame(SET_CLEAN, frame);
         wait_source_idle();
 
@@ -1081,8 +1159,24 @@ module nbldpc_tb;
 
     task automatic run_framer_reset();
         longint target;
+        longint lost_before;
         watchdog_cycles = 60000;
         measure_handoff_latency();
+
+        // A framer reset leaves a pending loss in place, so the frame
+        // after it still reports the discard.
+        lost_before = lost_frames_checked;
+        queue_discarded(SET_CLEAN, 3, 40);
+        queue_config(frame_config(SET_CLEAN, 1));
+        wait_source_idle();
+        if (!lost_pending) begin
+            fail("no loss pending before the framer reset");
+        end
+        pulse_framer_reset();
+        queue_metric_beats(SET_CLEAN, 1, SYMBOLS);
+        queue_frame(SET_CLEAN, 2);
+        wait_output_idle();
+        expect_lost_frames(lost_before, 1, "loss pending across a framer reset");
 
         // streaming, reset right after word k
         queue_frame(SET_CLEAN, 1);
@@ -1105,6 +1199,11 @@ module nbldpc_tb;
         // just before each core edge of the done and request release
         for (int offset = 1; offset <= 8; offset++) begin
             framer_reset_point(POINT_AFTER_LAST, offset, offset % CLEAN_FRAMES);
+        end
+
+        $display("%0d frames with bit 7 set sent again after a framer reset", lost_resends_checked);
+        if (lost_resends_checked == 0) begin
+            fail("no frame with bit 7 set was sent again after a framer reset");
         end
     endtask
 
@@ -1161,11 +1260,15 @@ module nbldpc_tb;
     endtask
 
     // Iteration limits 1 and 15, limit 0 keeping the one in force,
-    // reserved bits set, packets back to back and a packet mid-frame.
+    // reserved bits set, packets back to back and a packet mid-frame,
+    // then the frame lost flag (status bit 7) after discards.
     task automatic run_config();
         logic [95:0] own;
         logic [95:0] extra;
-        watchdog_cycles = 50000;
+        longint      lost_before;
+        longint      stalls_before;
+        watchdog_cycles = 80000;
+        lost_before = lost_frames_checked;
 
         // back to back, the second packet wins
         own = case_beat(SET_CONFIG, 0, 0);
@@ -1207,6 +1310,52 @@ module nbldpc_tb;
         queue_frame(SET_CONFIG, 1);
         queue_frame(SET_CONFIG, 3);
         wait_output_idle();
+
+        // frame lost flag, first from the packet mid-frame above
+        expect_lost_frames(lost_before, 1, "packet after 50 beats");
+
+        // discards after beats 0 and 254
+        lost_before = lost_frames_checked;
+        queue_discarded(SET_CLEAN, 2, 1);
+        queue_frame(SET_CLEAN, 0);
+        queue_discarded(SET_CLEAN, 1, SYMBOLS - 1);
+        queue_frame(SET_CLEAN, 3);
+        wait_output_idle();
+        expect_lost_frames(lost_before, 2, "discards after beats 0 and 254");
+
+        // a packet right after beat 255 discards nothing
+        lost_before = lost_frames_checked;
+        queue_frame(SET_CLEAN, 2);
+        extra = draw_wide();
+        extra[3:0] = 4'd0;
+        queue_config(extra);
+        queue_frame(SET_CLEAN, 1);
+        wait_output_idle();
+        expect_lost_frames(lost_before, 0, "packets after beat 255");
+
+        // two discards before one symbol 0, then a frame without
+        lost_before = lost_frames_checked;
+        queue_discarded(SET_CLEAN, 0, 17);
+        queue_discarded(SET_CLEAN, 3, 200);
+        queue_frame(SET_CLEAN, 2);
+        queue_frame(SET_CLEAN, 0);
+        wait_output_idle();
+        expect_lost_frames(lost_before, 1, "two discards before one frame");
+
+        // While frame 1 decodes 15 iterations with the other buffer filled
+        // to beat 254, in_ready holds back beat 255, so the packet that
+        // discards the frame waits with in_ready low.
+        lost_before = lost_frames_checked;
+        stalls_before = discard_stall_edges;
+        queue_frame(SET_CONFIG, 1);
+        queue_discarded(SET_CLEAN, 2, SYMBOLS - 1);
+        queue_frame(SET_CLEAN, 3);
+        wait_output_idle();
+        if (discard_stall_edges == stalls_before) begin
+            fail("the discarding packet was never stalled by in_ready");
+        end
+        $display("discarding packet stalled for %0d demodulator cycles", discard_stall_edges - stalls_before);
+        expect_lost_frames(lost_before, 1, "discard during an input stall");
 
         // limit 0 as the first packet after reset keeps the reset value 10
         own = case_beat(SET_WORKLOAD, 0, 0);
@@ -1299,6 +1448,8 @@ module nbldpc_tb;
         end
         $display("run %s: %0d frames and %0d words checked, %0d beats accepted (%0d dropped), %0d core cycles",
                  test_name, frames_checked, words_checked, beats_accepted, beats_dropped, core_cycle);
+        $display("run %s: %0d frames discarded, %0d frames checked with bit 7 set (%0d sent again)",
+                 test_name, frames_discarded, lost_frames_checked, lost_resends_checked);
         $display("BENCH PASS");
         $finish;
     end
