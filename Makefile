@@ -45,9 +45,12 @@ bench: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_slice
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench_top
 
+# The default draw puts no mutant on the frame-lost logic of release
+# 1.3, and seed 28 puts two there, so the top is run with both.
 mutants: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only mutants -j $(THREADS) --out build/signoff/mutants_slice
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
+	$(SIGNOFF) run signoff/nbldpc_top.toml --only mutants --seed 28 -j $(THREADS) --out build/signoff/mutants_top_seed28
 
 coverage: grade
 	$(SIGNOFF) run signoff/nbldpc_slice.toml --only coverage --out build/signoff/coverage_slice
@@ -66,7 +69,7 @@ handoff: slice-handoff top-handoff
 # --------------------------------------------------------------
 
 ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early \
-    integration-figures-fails
+    integration-figures-fails base-check base-check-fails
 
 clean:
 	rm -rf build/*
