@@ -16,7 +16,8 @@ They recomputed its budgets and reported only faults that they could show with a
 R1 to R9 are the result after duplicates were merged. A second reading of the plan gave rows R10 and
 R11. The plan was fixed for every row, and the specification describes the fixed design. The plan's
 section on spare cells and metal-only changes, added for release 1.2, was read in the same way and
-gave rows S1 to S5.
+gave rows S1 to S5, and its section on the first metal-only change, added for release 1.3, gave rows
+E1 to E5.
 
 The budgets that were recomputed and found within their limits are the row degrees of the base
 matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
@@ -68,7 +69,8 @@ and s04 are the whole sign-off runs recorded in runs/.
      - high
      - The output unit holds ack until the last word is accepted, the core's copy of ack resets to
        busy, and the buffer and status register are not reset.
-     - test=handoff_reset
+     - test=handoff_reset, test=both_resets and test=framer_reset, with status bit 7 set in the frame
+       being sent since release 1.3
    * - R5
      - A core reset at beat 100 while the source keeps sending. The block counts beats 100 to 255 as
        a new frame, and every later frame is 100 beats off.
@@ -166,3 +168,53 @@ and s04 are the whole sign-off runs recorded in runs/.
      - Those checks leave out instances named spare_*, with the reason beside the rule.
      - floorplan checks of both levels (make slice-check, make top-check) and the failing floorplan case,
        which holds an unchained flop beside a spare one (make check-floorplan-fails)
+   * - E1
+     - The top's netlist stage is stamped on the content of the top's RTL, so a change of the RTL
+       makes make synthesize, place and route the top again. The base layers change, and there is
+       nothing committed to compare a rebuilt base with.
+     - high
+     - rtl/ holds the changed function. The top's layout is built from release 1.2's copies of the
+       three changed files (base/release12), at 8 threads, and the digests of release 1.2's final
+       DEFs are committed. The base check fails when a rebuilt DEF differs.
+     - make base-check in the release 1.3 build (run e03) and its failing case, a DEF with one cell
+       moved (make base-check-fails)
+   * - E2
+     - An edit stage that ends with detailed routing and the landing step routes clock trunks again,
+       moves clock cells (13 top cells moved in release 1.2), and with the ECO's repair, diodes and
+       fill adds cells, so the frozen base_layers and layers checks fail.
+     - high
+     - One stage: from the final DEF, every untouched net held as special wiring, only the touched
+       nets routed and spliced back, and every other entry checked unchanged. No landing move,
+       repair, diode or fill. The clock-layer report and the trunk check run as checks only.
+     - sign-off's frozen check (base layers, clock tree, pins, pin order, outline, Via3 to TopMetal2)
+       and the clock-layer report on the changed top (runs e03 and s31)
+   * - E3
+     - The new registers lie on both sides of the channel-store SRAM row, where Metal1 to Metal4 are
+       blocked, so a new net crosses in a crowded 30 um gap. A detour from a drive-1 flop broke the
+       slew limit before (run t04), and a metal-only change cannot move cells to mend it. A long
+       single-layer net into a small gate also risks the antenna rule.
+     - high
+     - Spares chosen near their sources and loads, one crossing where the logic allows, a spare
+       buf_4 on a long net, Metal4 only at a listed crossing, antenna by layer changes only. In the
+       layout every source, load and spare lies south of the row, and status bit 7 was already a
+       register of the base that reaches the output unit, so no new net crosses the row.
+     - sign-off's electrical, antenna and routing checks and the strict antenna deck on the changed
+       top, and the mask list (run e03)
+   * - E4
+     - The spare check fails on every used spare (output loaded, input off its tie), and a crossing
+       entry that names the status register matches nothing for a status bit held in a spare flop.
+     - high
+     - The edit stage writes a list of used spares. The spare check checks every spare's place and
+       the ties and open outputs of the unused ones, and the spare map marks the used ones. Status
+       bit 7 stays in the status register of the base, which the crossing entry names.
+     - make top-spares and its failing case (make spares-used-fails), the hand-off spare map, and
+       sign-off's crossings check on the changed top (run s31)
+   * - E5
+     - Wiring every new flop's reset to the core reset breaks the status word held unreset (row R4).
+       Equivalence fails on the reset, and a status word sent again after a framer reset loses bit 7.
+     - medium
+     - Each used flop takes its register's reset: the pending flag and the sequencer copy on the core
+       reset, the per-buffer copies on their cluster's tie-high. Status bit 7 is the base's unreset
+       register.
+     - sign-off's equiv and rtl checks on the changed top (run s31), and the bench's reset cases of
+       row R4 with bit 7 set (test=handoff_reset, test=both_resets, test=framer_reset)

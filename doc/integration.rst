@@ -332,12 +332,12 @@ sg13g2_tielo        4      drives at most 8 spare inputs
 sg13g2_tiehi        1      drives the two RESET_B pins
 ==================  =====  ==========================================================
 
-Every spare output is open. The spare flops' clock pins are sinks of the core clock tree on leaf
-nets, so a change that uses a spare flop adds no clock load and needs no new clock wire. The cluster
-has no clock gate, and an enabled register is made with the spare MUX2 as a hold multiplexer. The
-spare flops are on no scan chain, so the chains keep 6 x 745 flops in the slice and 6 x 957 at the
-top. A spare flop that a change uses is scanned only if the change also rewires a chain, which
-must stay within 1,000 flops.
+Every unused spare output is open. The spare flops' clock pins are sinks of the core clock tree on
+leaf nets, so a change that uses a spare flop adds no clock load and needs no new clock wire. The
+cluster has no clock gate, and an enabled register is made with the spare MUX2, or with NAND-type
+gates, as a hold multiplexer. Unused spare flops are on no scan chain. A spare flop that a change
+uses is stitched into the nearest chain, which must stay within 1,000 flops, so the slice keeps
+6 x 745 flops and the top's chains hold 957 to 959 flops since release 1.3.
 
 The clusters stand on a regular grid, as given in the following table. The reach is the largest
 distance, in a straight line, from any standard-cell row position to the centre of a full cluster.
@@ -354,13 +354,53 @@ The clusters are placed after global placement, before the clock tree, with fixe
 later step moves, resizes or removes a spare, and the flow checks this against the placement record
 on each final database. The instance names begin with ``spare_``. The spare map of each level
 (``*.spares.tsv`` in the hand-off folder) gives every spare's instance, cell, lower-left corner in
-um and orientation.
+um, orientation and use (``free``, or ``used`` with the function that it serves).
 
 A metal-only change starts from the released database of the level and keeps its base layers, fill
 included. It may only rewire spares and existing cells. A change inside a slice changes the slice's
 timing views, so the top takes the changed slice by an ECO on the top's released database, with the
-top's base layers held as well, and never by a new synthesis or placement of the top. No such change
-has been made yet.
+top's base layers held as well, and never by a new synthesis or placement of the top.
+
+Release 1.3 is such a change of the top. It adds status bit 7, frame lost (Interface specification,
+section 4.3), on release 1.2's base layers. The patch was found by comparing the netlist of the
+changed RTL with the released one, and mapped onto two clusters beside the input unit and the
+sequencer, south of the channel-store SRAM row, as the following table gives. The status
+register's bit 7 was already a flop of the base, behind the status clock gate with its D pin on a
+tie-low cell, and it already fed the output unit across the SRAM row, so the change needs no new
+crossing of the row. The used flops are stitched into two chains ahead of
+``u_sequencer.decode_buffer`` and ``u_sequencer.items[53]``.
+
+==================  ==============================  ===========  ============================================
+Cluster             Register                        Reset        Other cells used
+==================  ==============================  ===========  ============================================
+``spare_18``        ``u_input.lost_pending``        core reset   AOI21, two NAND2 and OAI21 (next state)
+``spare_18``        ``u_input.frame_lost[0]``       none         MUX2 (hold multiplexer)
+``spare_04``        ``u_input.frame_lost[1]``       none         MUX2 (hold multiplexer)
+``spare_04``        ``u_sequencer.lost``            core reset   XOR2, NAND2, XNOR2 (buffer select),
+                                                                 NAND2, OAI21, AOI21 (hold multiplexer),
+                                                                 buf_4 (550 um to status bit 7)
+==================  ==============================  ===========  ============================================
+
+The change is made by one scripted stage on the base's final DEF (``make top-metal``). It checks the
+rebuilt base against the digests of release 1.2's final DEFs, applies the patch, holds every other
+net as fixed wiring while the router connects only the 43 touched nets on Metal1 to Metal3, and
+checks that every other cell, net, pin and via is unchanged. It moves no cell and adds no repair
+buffer, diode or fill. A comparison of the two GDS files lists the changed masks, which are given
+in the following table. Every base layer, and every mask from Via3 up, is unchanged.
+
+=======================  =========  =========
+Mask                     GDS layer  Changed
+=======================  =========  =========
+Metal1                   8/0        yes
+Via1                     19/0       yes
+Metal2                   10/0       yes
+Via2                     29/0       yes
+Metal3                   30/0       yes
+Via3 to TopMetal2        \-         no
+Base layers (10)         \-         no
+=======================  =========  =========
+
+The mask list is handed off with the top (``nbldpc_top.masks.tsv``).
 
 =================
 Known limitations
@@ -417,6 +457,7 @@ Level             View                       Path
 ``nbldpc_top``    Constraints, func mode     ``build/nbldpc_top/handoff/nbldpc_top.func.sdc``
 ``nbldpc_top``    Constraints, shift mode    ``build/nbldpc_top/handoff/nbldpc_top.shift.sdc``
 ``nbldpc_top``    Spare map                  ``build/nbldpc_top/handoff/nbldpc_top.spares.tsv``
+``nbldpc_top``    Mask list                  ``build/nbldpc_top/handoff/nbldpc_top.masks.tsv``
 ================  =========================  ====================================================================
 
 The corners are the aged slow corner (``aged_slow_1p08V_125C``), the typical corner

@@ -8,11 +8,15 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
+**Release 1.3** adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2. The change request for that bit is the reason that the frozen RTL changed. Its layouts are those of runs s30 (slice, release 1.2's layout, signed off again with the slice's share of the shift-mode reset) and s31 (top), from which the figures below come (record runs/e03_frame_lost.rst). It is to be built from a clean checkout and recorded before it is marked as released; until then release 1.2 is the signed-off release.
+
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
 **Release 1.1** is commit 8f49ff4 (runs s19 to s22, record runs/s19_release11.rst), with the layouts of commit 855be59 (s15 to s18, record runs/s15_release11.rst).
 
 **Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
+
+Between releases 1.2 and 1.3 (run e03): status bit 7 is 1 in the status word of the first frame after a configuration packet discarded a partly received frame. The top's base is still built from release 1.2's RTL (base/release12) and checked against the digests of release 1.2's final DEFs, and one scripted stage rewires 17 spare cells of two clusters (4 flops, 4 NAND2, 2 AOI21, 2 OAI21, 2 MUX2, XOR2, XNOR2 and a drive-4 buffer) and the base's status register bit, routing only the 43 touched nets (70 um of Metal1, 2,024 um of Metal2, 1,652 um of Metal3). The masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer and every mask from Via3 up is unchanged, and sign-off's frozen check holds them. The four used spare flops join two chains (957 to 959 flops). Setup slack of the top moved from +0.132 to +0.130 ns and slow-corner hold from +0.261 to +0.259 ns; fast-corner hold (+0.094 ns), IR drop, power and the clock-layer report are unchanged. The slice's sign-off now bounds its share of the shift-mode core reset by the 4.95 ns that the top leaves it, which its layout meets with +0.193 ns.
 
 Between releases 1.1 and 1.2 (runs e01 and e02): both levels carry spare cells in their base layers, in clusters of 19 (two scan flops on the core clock tree, NAND2, NOR2, inverters, XOR2, XNOR2, MUX2, AOI21, OAI21, a drive-4 buffer and tie cells) on a regular grid: 36 clusters, 684 cells and 10,190 um2 in the slice, where the placed utilization rose from 46.1% to 46.9%, and 43 clusters, 817 cells and 12,171 um2 in the top's north band. Every row position lies within 140.6 um (slice) and 193.6 um (top) of a cluster. The landing step routes a trunk fault against a macro again around a temporary obstruction, and its first pass now settles every trunk at both levels. The top's layout constraints bound its share of the shift-mode core reset into the slices. Setup slack moved from +0.159 to +0.286 ns in the slice and from +0.144 to +0.132 ns at the top, fast-corner hold from +0.096 to +0.100 ns and from +0.101 to +0.094 ns, flat hold from +0.076 to +0.056 ns, and power from 38.9 to 39.2 mW and from 199.5 to 201.9 mW.
 
@@ -20,20 +24,24 @@ Between releases 1.0 and 1.1 (run c03): clock cells whose landing was blocked ar
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
+The used spares and the new wiring of release 1.3 are drawn in doc/images/metal_change_nbldpc_top.png.
+
 The specification is doc/spec.rst, the ports and protocols are in doc/interface.rst, the review
 of the plan is doc/design_review.rst, and the datasheet for chip integration is
-doc/integration.rst. The RTL is frozen: an RTL change needs a reason from a report, a review or a
-failing test.
+doc/integration.rst. The RTL is frozen: an RTL change needs a reason from a report, a review, a
+failing test or a change request, and it reaches the top by a metal-only change on the base layers
+of release 1.2 (doc/integration.rst, section 12).
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the release build of commit cec5a17: the whole sign-off runs s26 (slice) and s27 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/ (records s26_release12, e01 and e02).
+The table gives each target with the figure measured at each level. Every figure comes from the whole sign-off runs s30 (slice) and s31 (top) of release 1.3's layouts and, in the rows marked "own", the project's own checks run on those layouts. The runs are recorded in runs/ (record e03).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, aged slow corner, func | >= 0 ns | +0.286 ns | +0.132 ns | sign-off |
-| Hold slack, slow / fast corner | >= 0 ns | +0.268 / +0.100 ns | +0.261 / +0.094 ns | sign-off |
-| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.133 ns, hold +0.056 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
+| Setup slack, aged slow corner, func | >= 0 ns | +0.286 ns | +0.130 ns | sign-off |
+| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +0.193 ns (4.95 ns share) | +1.258 ns | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.268 / +0.100 ns | +0.259 / +0.094 ns | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.131 ns, hold +0.056 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
 | Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.160 ns from the mean (aged slow corner) | own, clock-skew |
 | Clock-tree pin slew, slow corner | <= 0.5 ns | 0.274 ns | 0.385 ns | own, clock-slew |
 | Clock nets above the leaves on their layers at double width | no exception | met: 253 of 253 nets (0.0 um narrow, 0.0 um off the layers) | met: 527 of 527 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
@@ -42,11 +50,12 @@ The table gives each target with the figure measured at each level. Every figure
 | Utilization, placed cells over core less macros | 46% | 46.9% placed, spares included | n/a | own, floorplan |
 | Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
 | Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
-| Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,141 own | sign-off |
+| Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,153 own (changed RTL) | sign-off |
 | Cells, placed (estimate about 83,000 in all) | | 37,519 | 33,185 own; 183,261 in all | sign-off |
-| Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 6 x 957 | own, scan simulation |
+| Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 4 x 957, 2 x 959 | own, scan simulation |
 | Sustained rate at ten iterations | >= 30 Mb/s | n/a | 44.9 Mb/s (3,100 cycles a frame) | bench run test=workload |
-| Spare cells | about 1 to 2% of placed cells, every row position within 150 um (slice) or 200 um (top) of a cluster | 36 clusters, 684 cells (1.8%), farthest 140.6 um | 43 clusters, 817 cells (2.5%), farthest 193.6 um | own, spares |
+| Spare cells | about 1 to 2% of placed cells, every row position within 150 um (slice) or 200 um (top) of a cluster | 36 clusters, 684 cells (1.8%), farthest 140.6 um | 43 clusters, 817 cells (2.5%), 17 used, farthest 193.6 um | own, spares |
+| Metal-only change of the top | base layers and masks from Via3 up unchanged | n/a | Metal1, Via1, Metal2, Via2, Metal3 changed; 0 cells added, removed, moved or resized; 43 nets rerouted | sign-off frozen; own, masks |
 | Power on the workload | | 39.2 mW | 201.9 mW (161.0 mW of it in the SRAMs) | sign-off |
 
 The placed count is sign-off's count of placed standard cells without fill, decap, tap cells and
@@ -58,31 +67,43 @@ specification gives the breakdown (section 1) and why the lane count stays.
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s26, s27; with --release s28, s29) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | release 1.2: met, SIGNOFF PASS at both levels (s26, s27; with --release s28, s29). Release 1.3: every check passed on its layouts in s30 and s31 except the slice's record (figures moved by the new reset share, renewed) and, through it, the top's levels; its clean build is still to be made |
 | 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-Both levels end SIGNOFF PASS in the release build, and the own checks pass: flat timing of the
-top with its slices in both modes at three corners, with every routed driver and every one of the
-948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
-clock-layer reports of both levels, clock slew, floorplan targets, the spare checks of both levels,
-scan shift of all 30 chains on the final netlists, the four-state reset check and the bad-input
-tests of the flat timing, annotation, skew, IR, clock-layer and spare checks. signoff/pending is
-empty.
+Both levels of release 1.2 end SIGNOFF PASS in its release build. On release 1.3's layouts every
+check of the whole runs s30 and s31 passed, the frozen check against release 1.2's top included,
+except the slice's record, whose figures the new reset share moved and which were renewed, and the
+top's levels check, which reads the slice's run. The own checks pass on those layouts: flat timing
+of the top with its slices in both modes at three corners, with every routed driver and every one
+of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary,
+the clock-layer reports of both levels, clock slew, floorplan targets, the spare checks of both
+levels with the used list, the mask list, scan shift of all 30 chains on the final netlists and the
+four-state reset check. signoff/pending is empty.
 
-The decks that no release run holds were run on the release GDS: the kit's extra DRC rules
+The decks that no release run holds were run on release 1.2's GDS: the kit's extra DRC rules
 (`make decks-extra`) and a stricter antenna deck (`make antenna-strict`), with the results in
-runs/s26_release12.rst.
+runs/s26_release12.rst. On release 1.3's top, the strict antenna deck finds no ratio of 200 or
+more (highest 199.4, as in release 1.2); the extra DRC rules were not run on it (record e03).
 
 What stays thin or open:
 
 - The spares at the top are 2.5% of its own placed cells, above the plan's 1 to 2%, because the
   north band needs three lines of clusters to bring every row position within 200 um. All spare
   flops hang on the core clock; the framer domain has none.
-- No metal-only change has been made yet, so the ECO path of the integration notes and sign-off's
-  frozen check on it are untried.
+- Release 1.3's metal-only change is the only one made so far, and it stayed south of the
+  channel-store SRAM row, so no change has yet crossed the row on Metal4. The worst data slew of the
+  top is now on the patch: 0.900 ns at spare_18_aoi0/A2 (limit 1.0 ns), where a NOR4 of the base
+  drives 140 um of new wire. The edit stage reads the base from its DEF, so the changed database
+  carries no dont_touch marks.
+- The slice's hand-off shift SDC still bounds rst_core_n by the whole core period; only sign-off
+  reads the 4.95 ns share, because a change of the slice's own SDC would rebuild its layout. It is
+  listed for the next base release.
+- The top's default mutant draw puts no mutant on the frame-lost logic, so `make mutants` adds a
+  seeded draw (seed 28) that puts two there, both caught. Four mutants of the new logic made by
+  hand survive as equivalent (record e03).
 - The landing step does not judge the clock latency that a move adds. In release 1.1 such moves
   cost the slice 0.113 ns of setup (run e02); in release 1.2 they cost nothing measurable, but a
   later layout can lose slack that way again. The route closure step repairs only below 0.05 ns
@@ -104,8 +125,10 @@ The test command, which CI runs, is
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels, synthesis and the slice's layout through placement with its floorplan and
 early sign-off checks, the equivalence proof of the placed slice against the RTL, the four-state
-reset check with its failing case, the top's early sign-off on its synthesized netlist, and the
-failing case of the integration figure generator.
+reset check with its failing case, the top's early sign-off on its synthesized netlist, the
+failing case of the integration figure generator, and the rebuild of both levels' final DEFs with
+their check against release 1.2's digests and its failing case. The top's mutants run twice, with
+the default draw and with a seeded one that reaches the frame-lost logic.
 
 The decoder bench has twelve runs, and the slice also has a bench of its own (runs ports and
 busy_window) that checks its port timing and its reset hold. test=workload is the sustained-workload
@@ -115,10 +138,12 @@ the activity for the power figures. The mutants that survive the benches are ans
 
 `make signoff` rebuilds every level to GDS, with the clock landing step after routing (which moves
 clock cells whose landing is blocked and then repairs setup and hold on the routed layout) and the
-top's ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat timing,
+top's ECO stage, checks the rebuilt base against the digests of release 1.2's final DEFs (`make
+base-check`), makes the top's metal-only change on it (`make top-metal`, the patch in
+eco/frame_lost/patch.tcl), runs the whole sign-off of both levels and then the project's own checks (flat timing,
 IR drop across the levels, clock skew across the boundary, clock layers and clock slew, floorplan
-targets, the spare checks, scan shift simulation of the final netlists, the four-state check and a
-comparison of this table with the runs). `make handoff` writes the hand-off views below and reads
+targets, the spare checks, the mask list of the changed top against the base, scan shift simulation
+of the final netlists, the four-state check and a comparison of this table with the runs). `make handoff` writes the hand-off views below and reads
 each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
 
 `make decks-extra` and `make antenna-strict` run two decks that no release has run on the GDS,
@@ -159,7 +184,8 @@ standing for nbldpc_slice or nbldpc_top.
 | LEVEL.pg.v | final netlist with supply pins | layout tool |
 | LEVEL.spef | parasitics extracted from the final database | timing tool |
 | LEVEL.func.sdc, LEVEL.shift.sdc | stand-alone constraints of each mode | timing tool |
-| LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um and orientation of every spare cell | layout tool, against LEVEL.v |
+| LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um, orientation and use of every spare cell | layout tool, against LEVEL.v and the used list |
+| nbldpc_top.masks.tsv | mask list of the top's metal-only change: each GDS layer, base or metal, changed or not | GDS comparison with release 1.2's top |
 
 The SDCs source no file. Their port budgets are numbers against the register clock pin at the
 block's own mean clock arrival, and they set no driving cell (the block was closed with
@@ -176,6 +202,8 @@ chains and known limitations that the chip needs.
 | tb/ | testbenches |
 | model/ | reference model, code-table generator, test-case generator |
 | tests/cases/ | generated test inputs and the bad inputs of the project's own checks |
+| base/ | release 1.2's copies of the RTL files that later metal-only changes touched, and its final DEF digests |
+| eco/ | the patches of metal-only changes |
 | constraints/ | SDC by level and mode |
 | grade/ | the grade script (aged library, clock routing rule) |
 | flow/ | layout settings and hooks of both levels |
