@@ -44,8 +44,6 @@ base-check-fails: scripts/base_check.py tests/cases/base_cell_moved/move_cell.aw
 
 # The RTL as it stands, synthesized as the base was. Sign-off proves the
 # changed layout against it.
-TOP_CHANGED_NETLIST := $(TOP_METAL_DIR)/synth/synth.v
-
 top-changed-synth: $(TOP_CHANGED_NETLIST)
 
 $(TOP_CHANGED_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) \

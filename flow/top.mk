@@ -234,6 +234,7 @@ TOP_METAL_DEF      := $(TOP_METAL_DIR)/final.def
 TOP_METAL_GDS      := $(TOP_METAL_DIR)/final.gds
 TOP_METAL_REPORTS  := $(TOP_BUILD)/reports/metal
 TOP_SPARE_USED     := $(TOP_METAL_REPORTS)/used_spares.tsv
+TOP_CHANGED_NETLIST := $(TOP_METAL_DIR)/synth/synth.v
 
 top-eco: $(TOP_ECO_FINAL_DB)
 
@@ -290,7 +291,7 @@ top-picture: $(TOP_METAL_DEF)
 	cp $(BUILD)/nbldpc_top.png $(TOP_PICTURE)
 
 # Layout checks of sign-off, for a run between layouts.
-top-signoff-layout: $(TOP_METAL_DEF) $(TOP_METAL_GDS)
+top-signoff-layout: $(TOP_METAL_DEF) $(TOP_METAL_GDS) $(TOP_CHANGED_NETLIST)
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 	    --out build/signoff/top_layout
 

@@ -358,7 +358,7 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
           echo "$$result $(1)" | tee -a $(VERDICTS); \
           grep -h -E '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_DIR)/$(1).log | sed 's/^/    /' || tail -5 $(SIGNOFF_DIR)/$(1).log
 
-SIGNOFF_BUILD  := slice-views slice-gds top-gds base-check top-metal-gds
+SIGNOFF_BUILD  := slice-views slice-gds top-gds base-check top-metal-gds top-changed-synth
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
                   slice-check top-check top-metal-check slice-spares top-spares masks final-scan-sim xcheck \
                   readme-figures
