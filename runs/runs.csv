@@ -54,5 +54,11 @@ s26,nbldpc_slice,sign-off PASS (release 1.2 build of cec5a17),0.286,0.00,0.100,,
 s27,nbldpc_top,sign-off PASS (release 1.2 build of cec5a17),0.132,0.00,0.094,,0,633688,,s26_release12.rst
 s28,nbldpc_slice,sign-off PASS (--release on the release 1.2 build),0.286,0.00,0.100,,0,600624,,s26_release12.rst
 s29,nbldpc_top,sign-off PASS (--release on the release 1.2 build),0.132,0.00,0.094,,0,633688,,s26_release12.rst
-s30,nbldpc_slice,sign-off FAIL on record alone (release 1.2 layout with the shift reset share; figures renewed),0.286,0.00,0.100,,0,600624,,e03_frame_lost.rst
+s30,nbldpc_slice,sign-off FAIL on record alone (release 1.2 layout with the shift reset share; figures renewed),0.193,0.00,0.100,,0,600624,,e03_frame_lost.rst
 s31,nbldpc_top,sign-off FAIL on levels alone (--record on the metal-only change of release 1.3),0.130,0.00,0.094,,0,633688,,e03_frame_lost.rst
+s32,nbldpc_slice,sign-off PASS (--release on the first release 1.3 build of 94eb739),0.193,0.00,0.100,,0,600624,,s34_release13.rst
+s33,nbldpc_top,sign-off FAIL on size equiv gatesim record (--release of 94eb739; changed netlist not built),0.130,0.00,0.094,,0,633688,,s34_release13.rst
+s34,nbldpc_slice,sign-off PASS (release 1.3 build of e96b504),0.193,0.00,0.100,,0,600624,,s34_release13.rst
+s35,nbldpc_top,sign-off PASS (release 1.3 build of e96b504),0.130,0.00,0.094,,0,633688,,s34_release13.rst
+s36,nbldpc_slice,sign-off PASS (--release on the release 1.3 build),0.193,0.00,0.100,,0,600624,,s34_release13.rst
+s37,nbldpc_top,sign-off PASS (--release on the release 1.3 build),0.130,0.00,0.094,,0,633688,,s34_release13.rst

@@ -8,7 +8,7 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.3** adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2. The change request for that bit is the reason that the frozen RTL changed. Its layouts are those of runs s30 (slice, release 1.2's layout, signed off again with the slice's share of the shift-mode reset) and s31 (top), from which the figures below come (record runs/e03_frame_lost.rst). It is to be built from a clean checkout and recorded before it is marked as released; until then release 1.2 is the signed-off release.
+**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change only documents, run records and the integration figures.
 
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
@@ -34,7 +34,7 @@ of release 1.2 (doc/integration.rst, section 12).
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the whole sign-off runs s30 (slice) and s31 (top) of release 1.3's layouts and, in the rows marked "own", the project's own checks run on those layouts. The runs are recorded in runs/ (record e03).
+The table gives each target with the figure measured at each level. Every figure comes from the release build of commit e96b504: the whole sign-off runs s34 (slice) and s35 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/ (records s34_release13 and e03).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -67,21 +67,20 @@ specification gives the breakdown (section 1) and why the lane count stays.
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | release 1.2: met, SIGNOFF PASS at both levels (s26, s27; with --release s28, s29). Release 1.3: every check passed on its layouts in s30 and s31 except the slice's record (figures moved by the new reset share, renewed) and, through it, the top's levels; its clean build is still to be made |
-| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s34, s35; with --release s36, s37), the top's frozen check against release 1.2 included |
+| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01; the changed top's 527 of 527 in run s35) |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-Both levels of release 1.2 end SIGNOFF PASS in its release build. On release 1.3's layouts every
-check of the whole runs s30 and s31 passed, the frozen check against release 1.2's top included,
-except the slice's record, whose figures the new reset share moved and which were renewed, and the
-top's levels check, which reads the slice's run. The own checks pass on those layouts: flat timing
-of the top with its slices in both modes at three corners, with every routed driver and every one
-of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary,
+Both levels end SIGNOFF PASS in the release build of release 1.3, the top's frozen check against
+release 1.2's database included, and the own checks pass: the base check of both levels' rebuilt
+final DEFs against release 1.2's digests, flat timing of the top with its slices in both modes at
+three corners, with every routed driver and every one of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary,
 the clock-layer reports of both levels, clock slew, floorplan targets, the spare checks of both
 levels with the used list, the mask list, scan shift of all 30 chains on the final netlists and the
-four-state reset check. signoff/pending is empty.
+four-state reset check, with the bad-input tests of the flat timing, annotation, skew, IR,
+clock-layer, spare, used-spare, base and mask-list checks. signoff/pending is empty.
 
 The decks that no release run holds were run on release 1.2's GDS: the kit's extra DRC rules
 (`make decks-extra`) and a stricter antenna deck (`make antenna-strict`), with the results in
