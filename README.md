@@ -107,8 +107,9 @@ What stays thin or open:
   cost the slice 0.113 ns of setup (run e02); in release 1.2 they cost nothing measurable, but a
   later layout can lose slack that way again. The route closure step repairs only below 0.05 ns
   and reads up to 0.02 ns more slack than sign-off.
-- The top's setup slack (+0.132 ns) follows its placement, which changes whenever the slice's
-  timing view changes.
+- The top's setup slack (+0.130 ns) follows its placement, which changes whenever the slice's
+  timing view changes. A metal-only change keeps the placement, so a slice change now reaches the
+  top by an ECO on its base instead.
 - The top's floorplan check has no failing case of its own; the slice's failing case covers the
   chain rule, which both checks write the same way.
 - The landing step counts one jog shape in the slice and two at the top that it does not rewrite
