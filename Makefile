@@ -69,7 +69,7 @@ handoff: slice-handoff top-handoff
 # --------------------------------------------------------------
 
 ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early \
-    integration-figures-fails base-check base-check-fails
+    integration-figures-fails base-check base-check-fails top-check-floorplan-fails
 
 clean:
 	rm -rf build/*

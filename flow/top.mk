@@ -5,7 +5,7 @@
 # Included after tools/tools.mk and flow/flow.mk, whose grade files,
 # kit paths and tool macros it uses.
 
-.PHONY: top-standin top-synth top-place top-check top-report top-early top-layout \
+.PHONY: top-standin top-synth top-place top-check top-check-floorplan-fails top-report top-early top-layout \
         top-cts top-grt top-eco top-route top-gds top-picture top-signoff-layout top-clock-slew \
         top-views
 
@@ -139,6 +139,29 @@ top-check: $(TOP_PLACED)
 	    TOP_PIN_ORDER=flow/top_pins.order \
 	    $(call layout_script,flow/top_check_floorplan.tcl,$(TOP_BUILD)/check_floorplan.log)
 	grep -E '^(PASS|FAIL|floorplan)' $(TOP_BUILD)/check_floorplan.log
+
+# A floorplan that breaks the targets must fail the check. The case is
+# drawn for the slice stand-in, so it needs no slice or top layout.
+TOP_FLOORPLAN_BAD := tests/cases/top_floorplan_bad
+TOP_FLOORPLAN_LOG := $(BUILD)/tests/top_floorplan_bad.log
+
+top-check-floorplan-fails: $(SLICE_STANDIN_LEF) $(TOP_FLOORPLAN_BAD)/bad.def $(TOP_FLOORPLAN_BAD)/settings.mk
+	mkdir -p $(BUILD)/tests
+	if LAYOUT_LEFS="$(filter-out $(SLICE_LEF),$(TOP_CELL_LEFS)) $(SLICE_STANDIN_LEF)" \
+	    LAYOUT_DEF=$(TOP_FLOORPLAN_BAD)/bad.def FLOW_SETTINGS=$(TOP_FLOORPLAN_BAD)/settings.mk \
+	    TOP_PIN_ORDER=flow/top_pins.order \
+	    $(LAYOUT_TOOL) -no_init -exit flow/top_check_floorplan.tcl > $(TOP_FLOORPLAN_LOG) 2>&1; then \
+	    echo "FAIL top-check-floorplan-fails: the bad floorplan passed"; exit 1; \
+	fi
+	grep -E '^floorplan check: [0-9]+ targets missed$$' $(TOP_FLOORPLAN_LOG)
+	grep -E '^FAIL aspect +2\.421 ' $(TOP_FLOORPLAN_LOG)
+	grep -E '^FAIL slice_row +3 of 4 on the core.s south edge' $(TOP_FLOORPLAN_LOG)
+	grep -E '^FAIL channel_2 +80\.00 um, blocked, 0 cells inside' $(TOP_FLOORPLAN_LOG)
+	grep -E '^FAIL sram_orientation ' $(TOP_FLOORPLAN_LOG)
+	# Both spare flops, one of them on the framer clock, stay off the
+	# chains, and the stray flop off every chain is found.
+	grep -E '^FAIL chain_cover +0 of 1 scan flops in chains, 2 spare flops left out' $(TOP_FLOORPLAN_LOG)
+	@echo "PASS top-check-floorplan-fails: the broken targets were found"
 
 # --------------------------------------------------------------
 # Placed timing and early sign-off

@@ -366,7 +366,7 @@ SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-lay
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
 SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails \
-                  spares-used-fails base-check-fails masks-fails
+                  spares-used-fails base-check-fails masks-fails top-check-floorplan-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)

@@ -110,8 +110,6 @@ What stays thin or open:
 - The top's setup slack (+0.130 ns) follows its placement, which changes whenever the slice's
   timing view changes. A metal-only change keeps the placement, so a slice change now reaches the
   top by an ECO on its base instead.
-- The top's floorplan check has no failing case of its own; the slice's failing case covers the
-  chain rule, which both checks write the same way.
 - The landing step counts one jog shape in the slice and two at the top that it does not rewrite
   ("left" in its log); the clock-layer report finds no failing net at either level.
 
@@ -126,8 +124,9 @@ It runs the model's self-test, the sign-off command's lock, design, bench, cover
 checks on both levels, synthesis and the slice's layout through placement with its floorplan and
 early sign-off checks, the equivalence proof of the placed slice against the RTL, the four-state
 reset check with its failing case, the top's early sign-off on its synthesized netlist, the
-failing case of the integration figure generator, and the rebuild of both levels' final DEFs with
-their check against release 1.2's digests and its failing case. The top's mutants run twice, with
+failing case of the integration figure generator, the failing case of the top's floorplan check (a
+floorplan drawn for the slice stand-in), and the rebuild of both levels' final DEFs with their
+check against release 1.2's digests and its failing case. The top's mutants run twice, with
 the default draw and with a seeded one that reaches the frame-lost logic.
 
 The decoder bench has twelve runs, and the slice also has a bench of its own (runs ports and
