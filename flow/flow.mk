@@ -8,7 +8,7 @@ KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails \
+.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails slice-area \
         slice-cts slice-grt slice-route slice-gds slice-views slice-picture slice-signoff-layout \
         slice-clock-slew
 
@@ -318,6 +318,16 @@ slice-picture: $(SLICE_FINAL_DEF)
 	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_slice.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	cp $(BUILD)/nbldpc_slice.png $(SLICE_PICTURE)
+
+# Standard-cell area by kind and unit at synthesis, placement and the
+# final database.
+slice-area: $(SLICE_NETLIST) $(SLICE_PLACED) $(SLICE_FINAL_DEF) scripts/area_breakdown.py
+	mkdir -p $(SLICE_BUILD)/area
+	for netlist in $(SLICE_NETLIST) $(SLICE_PLACED) $(SLICE_FINAL_DEF); do \
+	    python3 scripts/area_breakdown.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $$netlist \
+	        --tsv $(SLICE_BUILD)/area/$$(basename $$netlist).tsv | sed -n '3,16p'; \
+	done
 
 # Layout checks of sign-off, for a run between layouts.
 slice-signoff-layout: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS)
