@@ -16,8 +16,11 @@ They recomputed its budgets and reported only faults that they could show with a
 R1 to R9 are the result after duplicates were merged. A second reading of the plan gave rows R10 and
 R11. The plan was fixed for every row, and the specification describes the fixed design. The plan's
 section on spare cells and metal-only changes, added for release 1.2, was read in the same way and
-gave rows S1 to S5, and its section on the first metal-only change, added for release 1.3, gave rows
-E1 to E5.
+gave rows S1 to S5, its section on the first metal-only change, added for release 1.3, gave rows
+E1 to E5, and its section on area recovery of the slice on a new base, planned as release 2.0, gave
+rows A1 to A6. The breakdown and the trials that row A1 asks for found the target out of reach, and
+the plan's own rule (row A6) then kept release 1.3, so rows A2, A4 and A5 are covered by release
+1.3's runs and the trials alone.
 
 The budgets that were recomputed and found within their limits are the row degrees of the base
 matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
@@ -218,3 +221,62 @@ and s04 are the whole sign-off runs recorded in runs/.
        register.
      - sign-off's equiv and rtl checks on the changed top (run s31), and the bench's reset cases of
        row R4 with bit 7 set (test=handoff_reset, test=both_resets, test=framer_reset)
+   * - A1
+     - The first target, 10% less slice cell area, was out of reach of the listed candidates. The
+       pipeline registers have no reset and the kit has no smaller scan flop, a total-less-own
+       combiner saves at most about 210 flops, merging a transform register into the next stage
+       fails setup, and a tree under the fanout limit of 8 still needs about 640 buffers.
+     - high
+     - Target set at 5% of the slice's die area, reset removal dropped, the levers named, and the
+       breakdown taken first and checked against the target before any layout work.
+     - run a01: area by unit and kind at synthesis, placement and the final database, the
+       candidates, and three placed attempts. The best projects a die 1.1% smaller, against the
+       5% target.
+   * - A2
+     - Delaying the SRAM clocks within the read slack makes the hold miss at the macro inputs
+       larger, so it costs delay cells instead of saving them.
+     - medium
+     - Hold at the macro inputs is met with delay cells, or by clocking the macros earlier within
+       the setup slack of the flop-to-macro paths, never later.
+     - sign-off's hold at the slow corner on the SRAM inputs and the read-capture setup in release
+       1.3 (run s34), and the hold-cell count of run a01 (426 cells, 2,870 um^2 at the SRAM inputs
+       in release 1.3). No macro clock was moved.
+   * - A3
+     - The target counted the final database's cell area, but the outline came from the
+       synthesized area times a fixed allowance and utilization was measured at placement, so
+       clock, hold and tie savings would meet the figure without shrinking the die.
+     - medium
+     - The target is the die area, with the outline derived from the measured area of the final
+       database at 46% utilization, spares included.
+     - run a01: the floorplan check on release 1.3's final database reads 48.7%, and each
+       attempt's die is derived from its final area at 46%.
+   * - A4
+     - At a release only the locked bench and the project's extra benches count, and the slice
+       stands one mutant above its control bar. Moved registers bring new draws, and the locked
+       files cannot gain a test.
+     - medium
+     - Each candidate's mutant draw is run at the release bars before it is kept, and a survivor
+       gets a test in a bench file of the project's own.
+     - run a01: the combiner's draw kept 28 of 30 and 16 of 20 control mutants by the design's own
+       bench (bars 26 and 14), with no survivor in the combiner. The release form of the draw with
+       ``--only`` is refused by the sign-off command, so the figures come from the draw's own-bench
+       count.
+   * - A5
+     - The slice's layout reads only its functional constraints, which hold scan_mode low, so the
+       shift-mode path from rst_core_n through the synchronizer bypass is never timed during layout,
+       and a new base moves every cell with nothing holding it.
+     - medium
+     - The slice's layout constraints hold the same 4.95 ns bound on the bypass path.
+     - not applied, because no new base was built (run a01). Release 1.3's layout is unchanged, and
+       the path is covered by sign-off's shift-mode recovery slack of the slice against the 4.95 ns
+       share (+0.193 ns) and the top's flat timing in shift mode (run s34). Attempts 2 and 3 of run
+       a01 were placed with the bound.
+   * - A6
+     - The fallback released any closing layout smaller than release 1.3, which could spend a
+       signed-off base with its spares and metal-only path for a die well under 1% smaller.
+     - medium
+     - A missed target is released only with at least 3% less die and SIGNOFF PASS at both levels,
+       and the new base starts only when a placed trial projects the target. Otherwise release 1.3
+       stays.
+     - run a01: the best of three attempts projects 1.1% less die, so the new base was not started
+       and release 1.3 stays the signed-off release.

@@ -574,6 +574,10 @@ Placed slice outline (r12)             from the placed cell area   1,051.52 x 1,
 Placed utilization (r12)               cells / (core - macros)     46.1%
 =====================================  ==========================  ============
 
+Measured on the final database, with the clock tree, hold cells, repair buffers and spares, release
+1.3's slice holds 600,042 um^2 of cells, 48.7% of its core less macros (run a01). An outline sized
+for 46% on that database would be about 1,075 x 1,505 um.
+
 The top outline follows from the row of slices. With channels c and a margin e on the west, east and
 south edges, the top is ``4W + 3c + 2e`` wide and half as tall. The north band is then
 ``0.6 W + 1.5 c`` tall, independent of e. The figures below use c = 50 um and e = 20 um and are

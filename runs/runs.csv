@@ -62,3 +62,10 @@ s34,nbldpc_slice,sign-off PASS (release 1.3 build of e96b504),0.193,0.00,0.100,,
 s35,nbldpc_top,sign-off PASS (release 1.3 build of e96b504),0.130,0.00,0.094,,0,633688,,s34_release13.rst
 s36,nbldpc_slice,sign-off PASS (--release on the release 1.3 build),0.193,0.00,0.100,,0,600624,,s34_release13.rst
 s37,nbldpc_top,sign-off PASS (--release on the release 1.3 build),0.130,0.00,0.094,,0,633688,,s34_release13.rst
+a01-1,nbldpc_slice,placed (area attempt 1: combiner as total less own),0.549,0.00,-0.561,,,550910,,a01_area_breakdown.rst
+a01-2s1,nbldpc_slice,clock tree (area attempt 2 seed 1),0.482,0.00,0.100,,,558345,,a01_area_breakdown.rst
+a01-2s2,nbldpc_slice,clock tree (area attempt 2 seed 2),0.365,0.00,0.101,,,560713,,a01_area_breakdown.rst
+a01-2s3,nbldpc_slice,clock tree (area attempt 2 seed 3),0.410,0.00,0.101,,,562117,,a01_area_breakdown.rst
+a01-3s1,nbldpc_slice,final database (area attempt 3 seed 1; outline by release 1.3's rule),0.462,0.00,0.053,,,559187,48.4,a01_area_breakdown.rst
+a01-3s2,nbldpc_slice,clock tree (area attempt 3 seed 2),0.365,0.00,0.101,,,560506,,a01_area_breakdown.rst
+a01-3s3,nbldpc_slice,clock tree (area attempt 3 seed 3),0.410,0.00,0.101,,,561787,,a01_area_breakdown.rst

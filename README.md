@@ -8,7 +8,9 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change only documents, run records and the integration figures.
+**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
+
+**Release 2.0 was not built.** The change request for release 2.0 asked for a slice die at least 5% smaller (at most 1,469,300 um2) on a new base of both levels, with the outline sized for 46% utilization of the final database. Run a01 measured release 1.3's slice by unit and kind: its final database holds 600,042 um2 of cells, 48.7% of its core less macros, so the target needs 11.5% less cell area (68,800 um2), about twice the first estimate, which took that database to be at 46%. Three placed attempts (a combiner that forms each output as the total less the edge's own, 470 flops fewer; the placement repair not kept and synthesis for area; repair by resizing) reached about 559,000 um2, a die about 1.1% smaller, well short of the 3% below which a new base is not worth its cost. The new base was therefore not started, and release 1.3 stays the signed-off release with its spares and its metal-only path. The attempts are recorded in runs/a01_area_breakdown.rst.
 
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
@@ -89,6 +91,10 @@ more (highest 199.4, as in release 1.2); the extra DRC rules were not run on it 
 
 What stays thin or open:
 
+- The slice's die was sized from its synthesized area at placement, and its final database stands at
+  48.7% of the core less macros, not the 46% of the floorplan targets. The area recovery planned
+  for release 2.0 missed its target (run a01): the best attempt projects a die 1.1% smaller.
+
 - The spares at the top are 2.5% of its own placed cells, above the plan's 1 to 2%, because the
   north band needs three lines of clusters to bring every row position within 200 um. All spare
   flops hang on the core clock; the framer domain has none.
@@ -144,6 +150,9 @@ IR drop across the levels, clock skew across the boundary, clock layers and cloc
 targets, the spare checks, the mask list of the changed top against the base, scan shift simulation
 of the final netlists, the four-state check and a comparison of this table with the runs). `make handoff` writes the hand-off views below and reads
 each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+
+`make slice-area` writes the slice's standard-cell area by kind and by unit at synthesis, placement
+and the final database into build/nbldpc_slice/area/ (run a01).
 
 `make decks-extra` and `make antenna-strict` run two decks that no release has run on the GDS,
 and neither is part of `make ci`. `make decks-extra` runs the kit's extra DRC rules on both levels,
