@@ -143,7 +143,9 @@ Three attempts were placed, the second and third with three placement
 seeds each, because the clock-tree step alone moves the area by up to
 7,000 um2 from seed to seed (13,700 to 21,400 um2 of tree for the same
 netlist). The third attempt's first seed was routed to its final
-database. Timing figures are the flow's own at the clock-tree step.
+database. Attempts 2 and 3 ran at four threads with placement seeds 1
+to 3, and attempt 1 at eight threads with the default seed. Timing
+figures are the flow's own at the clock-tree step.
 
 Attempt 1: combiner. The combiner keeps one set of four own slots and a
 total taken as edge 3 enters (sum of the four differences, wrapping at
