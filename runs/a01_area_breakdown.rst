@@ -22,7 +22,7 @@ Kind                  Synthesis                   Placement                   Fi
 ====================  ==========================  ==========================  ==========================
 Scan flops            4,470 (219,102 unswapped)   4,470 / 284,344             4,470 / 284,571
 Logic                 26,598 / 252,505            25,848 / 247,412            25,813 / 248,390
-Setup repair          0                           3,094 / 22,602              3,284 / 23,997
+Placement repair      0                           3,094 / 22,602              3,284 / 23,997
 Clock tree            0                           0                           868 / 13,659
 Tie cells             2 / 15                      1,444 / 10,480              1,444 / 10,480
 Spares                0                           684 / 10,190                684 / 10,190
@@ -34,10 +34,12 @@ Antenna cells         0                           0                           10
 Total                 31,102 / 472,608            35,921 / 578,803            37,519 / 600,625
 ====================  ==========================  ==========================  ==========================
 
-Each entry is cells / um2. Setup repair is the rebuffer and split cells.
-At placement they come from the timing-driven global placement, whose
-buffering is kept ("repair_design delta area: 23,070 um2, +4.08%" in
-the placement log), and the clock-tree step's repair adds 190 more. The
+Each entry is cells / um2. Placement repair is the rebuffer and split
+cells. They come from the repair that the timing-driven global
+placement runs and keeps ("repair_design delta area: 23,070 um2,
++4.08%" in the placement log), which buffers nets against the fanout,
+slew and capacitance limits, and the clock-tree step's setup repair
+adds 190 more. Electrical repair is the later repair's own buffers. The
 clock tree has 868 buffers and inverters on 11 levels for 4,548 sinks,
 666 of them leaf cells (439 of them inv_4), and 64 buf_16 and 36 inv_16
 in the upper levels. Hold cells are 266 buffers and 160 delay cells,
@@ -60,7 +62,7 @@ The area by unit in the final database is given in the following
 table, in um2.
 
 =======================  ==========  ==========  ============  ==========  ========
-Unit                     Scan flops  Logic       Setup repair  Hold        Total
+Unit                     Scan flops  Logic       Repair        Hold        Total
 =======================  ==========  ==========  ============  ==========  ========
 Combiner                 99,413      32,157      6,151         991         139,544
 Inverse transform        44,273      50,515      2,889         249         98,045
@@ -94,8 +96,9 @@ The die of at most 1,469,300 um2 (1,024.5 x 1,434.2 um) leaves about
 standard cells at 46%. The final database must therefore lose about
 68,800 um2 (11.5%) of its standard-cell area. A die 3% smaller than
 release 1.3's (1,500,200 um2) holds 546,000 um2, which is 54,600 um2
-(9.1%) less. The estimate of about 35,000 um2 in the plan took release
-1.3's final database to be at 46% already.
+(9.1%) less. The estimate of about 35,000 um2 in the architecture
+plan (section 15) took release 1.3's final database to be at 46%
+already.
 
 The project's floorplan check, run on release 1.3's final DEF, reads
 the same: "FAIL utilization 48.7 % (600042 um2 of cells in 1233079
@@ -226,9 +229,10 @@ Antenna cells         107 / 582           118 / 642           +60
 Total                 37,519 / 600,625    35,494 / 559,830    -40,795
 ====================  ==================  ==================  ===========
 
-Repair buffers are the setup and electrical repair together. The clock
-tree and the hold cells of a single seed lie within the seed-to-seed
-spread of section 4, so their saving is not a property of the change.
+Repair buffers are the placement, setup and electrical repair
+together. The clock tree and the hold cells of a single seed lie within
+the seed-to-seed spread of section 4, so their saving is not a property
+of the change.
 
 5. What limited each attempt
 ============================
@@ -246,9 +250,9 @@ the clock-tree step gave part of it back.
 
 Counting the candidates that the trials could not realize at their
 full estimates (all tie-low cells of the SRAM pins, 4,100 um2; every
-hold cell at the SRAM inputs, 2,200 um2; a tree at 640 buffers, 2,800
-um2) would bring the final area to about 550,000 um2 and the die to
-1,508,900 um2 (-2.4%), still above the threshold of 3%.
+hold cell at the SRAM inputs, 2,200 um2; a tree at 640 buffers, 1,700
+um2) would bring the final area to about 551,000 um2 and the die to
+1,511,500 um2 (-2.3%), still short of the threshold of 3%.
 
 6. Decision
 ===========
@@ -258,9 +262,9 @@ best die is about 1.1% below release 1.3's, well short of the 3% at
 which a new base is worth its cost. The new base is not started.
 Release 1.3 (commit e96b504), with its spares and the metal-only path
 of its top, stays the signed-off release, and the trial layouts stay
-this record. The plan's estimate of about 35,000 um2 took release 1.3's
-final database to be at 46%, and measured on that database the target
-needs twice that.
+this record. The architecture plan's estimate of about 35,000 um2
+took release 1.3's final database to be at 46%, and measured on that
+database the target needs twice that.
 
 Row R2 of the design review rejected a combiner that forms each output
 as the total less the edge's own with a clamped logarithm. The form of
