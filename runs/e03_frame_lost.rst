@@ -164,9 +164,11 @@ to 1 (it is loaded at every frame start before a status word is sent).
 5. Not done
 ===========
 
-* The kit's extra DRC rules were not run on the changed top. The only
-  run stopped with the machine's memory, and a whole run takes over two
-  hours. Sign-off's DRC deck passed on it.
+* The kit's extra DRC rules were not run on the changed top in this
+  work. The only run stopped with the machine's memory, and a whole run
+  takes over two hours. Sign-off's DRC deck passed on it. The rules were
+  run later on the release build's top GDS alone, with no marker (run
+  s38, record s34_release13).
 * The slice's hand-off shift SDC still bounds rst_core_n by the whole
   period, since a change of the slice's own SDC would rebuild its
   layout. Only sign-off reads the 4.95 ns share.

@@ -69,3 +69,4 @@ a01-2s3,nbldpc_slice,clock tree (area attempt 2 seed 3),0.410,0.00,0.101,,,56211
 a01-3s1,nbldpc_slice,final database (area attempt 3 seed 1; outline by release 1.3's rule),0.462,0.00,0.053,,,559187,48.4,a01_area_breakdown.rst
 a01-3s2,nbldpc_slice,clock tree (area attempt 3 seed 2),0.365,0.00,0.101,,,560506,,a01_area_breakdown.rst
 a01-3s3,nbldpc_slice,clock tree (area attempt 3 seed 3),0.410,0.00,0.101,,,561787,,a01_area_breakdown.rst
+s38,nbldpc_top,extra DRC rules on release 1.3's top GDS (862 rules; drc only),,,,,0,,,s34_release13.rst

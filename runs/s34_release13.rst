@@ -77,7 +77,16 @@ The strict antenna deck was run on the changed top's GDS, whose content
 equals this build's (byte for byte the same final DEF): no ratio of 200
 or more, highest 199.4 (65 min). The slice's GDS is release 1.2's, whose
 results stand (record s26_release12). The kit's extra DRC rules were not
-run on the changed top (record e03, section 5).
+run on the changed top at the release (record e03, section 5).
+
+Later, on an idle machine, the kit's extra DRC rules were run on this
+build's top GDS alone (``signoff run signoff/nbldpc_top.extra.toml
+--only drc`` in a checkout of e96b504 over this build folder, run s38):
+"PASS drc 3 of 3 items passed, 7239 s", 862 KLayout rules, 0 markers,
+with the slices and the channel-store SRAMs as black boxes (the slice's
+own report passed) and density left to the release run. Release 1.3's
+GDS of both levels has now been through the extra rules and the strict
+antenna deck.
 
 3. Figures
 ==========

@@ -86,8 +86,9 @@ clock-layer, spare, used-spare, base and mask-list checks. signoff/pending is em
 
 The decks that no release run holds were run on release 1.2's GDS: the kit's extra DRC rules
 (`make decks-extra`) and a stricter antenna deck (`make antenna-strict`), with the results in
-runs/s26_release12.rst. On release 1.3's top, the strict antenna deck finds no ratio of 200 or
-more (highest 199.4, as in release 1.2); the extra DRC rules were not run on it (record e03).
+runs/s26_release12.rst. On release 1.3's top GDS, the strict antenna deck finds no ratio of 200 or
+more (highest 199.4, as in release 1.2), and the extra DRC rules, run alone after the release, pass
+862 rules with no marker in 121 min (run s38, record s34_release13).
 
 What stays thin or open:
 
