@@ -10,7 +10,7 @@ of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
 **Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
-**Release 2.0 was not built.** The change request for release 2.0 asked for a slice die at least 5% smaller (at most 1,469,300 um2) on a new base of both levels, with the outline sized for 46% utilization of the final database. Run a01 measured release 1.3's slice by unit and kind: its final database holds 600,042 um2 of cells, 48.7% of its core less macros, so the target needs 11.5% less cell area (68,800 um2), about twice the first estimate, which took that database to be at 46%. Three placed attempts (a combiner that forms each output as the total less the edge's own, 470 flops fewer; the placement repair not kept and synthesis for area; repair by resizing) reached about 559,000 um2, a die about 1.1% smaller, well short of the 3% below which a new base is not worth its cost. The new base was therefore not started, and release 1.3 stays the signed-off release with its spares and its metal-only path. The attempts are recorded in runs/a01_area_breakdown.rst.
+**Release 2.0 is in progress on main.** Main is being changed for release 2.0, a new base of both levels whose slice is finished at 46% of its core less macros, measured on the final database, on a die no larger than release 1.3's. Until release 2.0 is recorded, release 1.3 (commit e96b504) stays the signed-off release, and the figures below are its own. The area study for the first form of release 2.0 (run a01, runs/a01_area_breakdown.rst) found release 1.3's final database at 48.7% of its core less macros and a die target of 5% less out of reach: its best attempt reaches about 559,000 um2 of cells, a die about 1.1% smaller, so the 5% target stays listed as missed with that figure.
 
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
@@ -49,7 +49,7 @@ The table gives each target with the figure measured at each level. Every figure
 | Clock nets above the leaves on their layers at double width | no exception | met: 253 of 253 nets (0.0 um narrow, 0.0 um off the layers) | met: 527 of 527 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
 | Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.044% | 0.583% | sign-off; own ir-sum: 0.625% summed |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
-| Utilization, placed cells over core less macros | 46% | 46.9% placed, spares included | n/a | own, floorplan |
+| Utilization, placed cells over core less macros | 46% | 46.9% placed, spares included; **missed** on the final database: 48.7% (600,042 um2 in 1,233,079 um2), because the outline was sized from the synthesized area and the tree, hold cells, ties and repair came after it | n/a | own, floorplan (final DEF, run a01) |
 | Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
 | Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
 | Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,153 own (changed RTL) | sign-off |
@@ -92,9 +92,10 @@ more (highest 199.4, as in release 1.2), and the extra DRC rules, run alone afte
 
 What stays thin or open:
 
-- The slice's die was sized from its synthesized area at placement, and its final database stands at
-  48.7% of the core less macros, not the 46% of the floorplan targets. The area recovery planned
-  for release 2.0 missed its target (run a01): the best attempt projects a die 1.1% smaller.
+- Release 1.3's slice was sized from its synthesized area at placement, and its final database
+  stands at 48.7% of the core less macros, a missed target of the floorplan. Release 2.0 sizes the
+  outline from the routed final database. The 5% die target of the area recovery stays missed
+  (run a01): the best attempt projects a die 1.1% smaller.
 
 - The spares at the top are 2.5% of its own placed cells, above the plan's 1 to 2%, because the
   north band needs three lines of clusters to bring every row position within 200 um. All spare
