@@ -52,7 +52,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # --------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A level whose placed slack allows it is built for area, at high
+# effort, which also builds at the default and keeps the smaller.
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) eq "area"} {
+    synthesize -stages $out_dir/stages -effort high -goal area
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
