@@ -270,9 +270,14 @@ The read permutation, a four-level rotation of the 15 nonzero entries, shares a 
 lookup of the log-to-linear step. The latency from the read edge to the write edge is 18 cycles
 against the limit of 20. An assertion in the slice checks on every edge that its write comes exactly
 18 cycles after its read. Edge n of a check enters the combiner 4 cycles before it leaves, so the
-output of edge 0 starts one cycle after edge 3 is stored. The combiner therefore holds two sets of
-four vectors (sign, zero flag and 9-bit LOG for 16 entries each), one filling while the other
-drains.
+output of edge 0 starts one cycle after edge 3 is stored. The combiner holds one set of four own
+vectors (sign, zero flag and 9-bit LOG for 15 entries each) and a total, which is taken as edge 3
+enters: the sum of the four LOG values, wrapping at 10 bits as the output does, the XOR of the four
+signs and the count of zero flags up to 2. Edge n's output is the total less its own vector, and its
+zero flag is set when two or more edges, or one other edge, had a zero entry. An own slot and the
+total are overwritten only at the end of the cycle that reads them, because the four edges of the
+next check come on consecutive cycles. Release 1.3 and earlier held two banks of four vectors and
+summed the other three edges at the output, which needed 470 flops more for the same function.
 
 LANES = 8
 ---------
@@ -470,9 +475,13 @@ reset, because it is written at symbol 0 before the sequencer can read it. A fra
 none of these registers.
 
 The RTL was frozen at release 1.2, and the change request for status bit 7 (frame lost), which was
-reserved before, is the reason it was changed for release 1.3. Release 1.3 makes the change in the top
-by a metal-only change on the spare cells of release 1.2, so the base layers stay those of release
-1.2 (Integration datasheet, section 12).
+reserved before, is the reason it was changed for release 1.3. Release 1.3 made the change in the top
+by a metal-only change on the spare cells of release 1.2. Release 2.0 is a new base of both levels,
+built from the RTL as it stands with bit 7 in it. The change request for release 2.0 (the slice
+finished at 46% utilization of its final database on a die no larger than release 1.3's) is the
+reason that the frozen RTL changed again: the slice's combiner keeps a total and the edges' own
+vectors in place of two banks, with the function bit
+for bit that of release 1.3, as the locked testbench and its cases hold it.
 
 =========================
 Clocks, modes and resets

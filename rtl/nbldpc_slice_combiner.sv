@@ -22,28 +22,29 @@ module nbldpc_slice_combiner #(
     output logic [15:1]          out_zero
 );
 
-    localparam int SIDE_WIDTH = TAG_WIDTH + 3;
+    localparam int SIDE_WIDTH = TAG_WIDTH + 2;
 
     // Slots hold entries 1 to 15, each as its sign, its zero flag and its
-    // log magnitude below that of entry 0. Summed over the other three
-    // edges this is the difference to entry 0 of the output.
+    // log magnitude below that of entry 0. The total holds the sum of all
+    // four edges, the XOR of their signs and their zero flags counted up
+    // to 2.
     logic [15:1][10:0]     incoming;
-    logic [15:1][10:0]     slot [8];
-    logic [7:0]            slot_enable;
-    logic                  fill_bank;
+    logic [15:1][10:0]     own [4];
+    logic [3:0]            own_enable;
+    logic [15:1][9:0]      sum_next;
+    logic [15:1]           sign_next;
+    logic [15:1][2:0]      zero_count;
+    logic [15:1][1:0]      count_next;
+    logic [15:1][9:0]      total_sum;
+    logic [15:1]           total_sign;
+    logic [15:1][1:0]      total_count;
 
     logic [3:0]            wait_valid;
     logic [SIDE_WIDTH-1:0] wait_side [4];
 
     logic [TAG_WIDTH-1:0]  select_tag;
     logic [1:0]            select_position;
-    logic                  select_bank;
-    logic [2:0]            index_a;
-    logic [2:0]            index_b;
-    logic [2:0]            index_c;
-    logic [15:1][10:0]     operand_a;
-    logic [15:1][10:0]     operand_b;
-    logic [15:1][10:0]     operand_c;
+    logic [15:1][10:0]     select_own;
     logic [15:1][9:0]      difference;
     logic [15:1]           sign;
     logic [15:1]           zero;
@@ -54,28 +55,43 @@ module nbldpc_slice_combiner #(
         end
     end
 
-    // two banks of four slots, filled alternately by whole checks
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fill_bank <= 1'b0;
-        end else if (in_valid && in_position == 2'd3) begin
-            fill_bank <= ~fill_bank;
-        end
-    end
-
-    for (genvar s = 0; s < 8; s++) begin : g_slot
-        assign slot_enable[s] = in_valid && ({fill_bank, in_position} == 3'(s));
+    // own slots
+    for (genvar n = 0; n < 4; n++) begin : g_own
+        assign own_enable[n] = in_valid && in_position == 2'(n);
 
         nbldpc_slice_stage #(
             .WIDTH (15 * 11)
-        ) u_slot (
+        ) u_own (
             .clk         (clk),
             .test_enable (test_enable),
-            .enable      (slot_enable[s]),
+            .enable      (own_enable[n]),
             .d           (incoming),
-            .q           (slot[s])
+            .q           (own[n])
         );
     end
+
+    // The total is taken as edge 3 enters. Its sum wraps at 10 bits, as
+    // the output does, so the total less own is still the exact sum of
+    // the other three.
+    always_comb begin
+        for (int k = 1; k < 16; k++) begin
+            sum_next[k]   = 10'(own[0][k][8:0]) + 10'(own[1][k][8:0]) + 10'(own[2][k][8:0])
+                          + 10'(incoming[k][8:0]);
+            sign_next[k]  = own[0][k][10] ^ own[1][k][10] ^ own[2][k][10] ^ incoming[k][10];
+            zero_count[k] = 3'(own[0][k][9]) + 3'(own[1][k][9]) + 3'(own[2][k][9]) + 3'(incoming[k][9]);
+            count_next[k] = (zero_count[k] >= 3'd2) ? 2'd2 : zero_count[k][1:0];
+        end
+    end
+
+    nbldpc_slice_stage #(
+        .WIDTH (15 * 13)
+    ) u_total (
+        .clk         (clk),
+        .test_enable (test_enable),
+        .enable      (own_enable[3]),
+        .d           ({sum_next, sign_next, count_next}),
+        .q           ({total_sum, total_sign, total_count})
+    );
 
     // wait for the last edge of the check
     always_ff @(posedge clk or negedge rst_n) begin
@@ -94,7 +110,7 @@ module nbldpc_slice_combiner #(
         .clk         (clk),
         .test_enable (test_enable),
         .enable      (in_valid),
-        .d           ({in_tag, in_position, fill_bank}),
+        .d           ({in_tag, in_position}),
         .q           (wait_side[0])
     );
 
@@ -110,23 +126,20 @@ module nbldpc_slice_combiner #(
         );
     end
 
-    // the other three slots of the check
-    assign {select_tag, select_position, select_bank} = wait_side[3];
+    // total less own
+    // Edge n leaves 4 cycles after it entered. Edge n of the next check
+    // enters in that cycle at the earliest, and its edge 3 in the cycle of
+    // the last output of this check, so one set of slots and one total
+    // suffice. Both are overwritten only at the end of the cycle that reads
+    // them.
+    assign {select_tag, select_position} = wait_side[3];
+    assign select_own = own[select_position];
 
-    assign index_a = {select_bank, (select_position == 2'd0) ? 2'd1 : 2'd0};
-    assign index_b = {select_bank, (select_position <= 2'd1) ? 2'd2 : 2'd1};
-    assign index_c = {select_bank, (select_position == 2'd3) ? 2'd2 : 2'd3};
-
-    assign operand_a = slot[index_a];
-    assign operand_b = slot[index_b];
-    assign operand_c = slot[index_c];
-
-    // direct sums of the other three edges
     always_comb begin
         for (int k = 1; k < 16; k++) begin
-            difference[k] = 10'(operand_a[k][8:0]) + 10'(operand_b[k][8:0]) + 10'(operand_c[k][8:0]);
-            sign[k]       = operand_a[k][10] ^ operand_b[k][10] ^ operand_c[k][10];
-            zero[k]       = operand_a[k][9] | operand_b[k][9] | operand_c[k][9];
+            difference[k] = total_sum[k] - 10'(select_own[k][8:0]);
+            sign[k]       = total_sign[k] ^ select_own[k][10];
+            zero[k]       = (total_count[k] == 2'd2) || (total_count[k] == 2'd1 && !select_own[k][9]);
         end
     end
 
