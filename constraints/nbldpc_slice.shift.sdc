@@ -9,7 +9,6 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------
 
 set shift_period 40.0
-set core_period  7.35
 
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
@@ -73,7 +72,8 @@ set_output_delay {*}$outside -min 0.0         $edge_outputs
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 
 # rst_core_n is asynchronous and, with the synchronizer bypassed, reaches
-# every reset pin. The path is bounded to one core period and has no hold
-# check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# every reset pin. It has no hold check, and it is bounded to 4.95 ns,
+# because the top takes up to 2.4 ns of the core period to bring it to
+# the slice pins.
+set_max_delay 4.95 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -76,7 +76,7 @@ sdc  = ["constraints/nbldpc_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/nbldpc_slice.shift.sdc", "constraints/nbldpc_slice.shift_reset.sdc"]
+sdc  = ["constraints/nbldpc_slice.shift.sdc"]
 
 # --------------------------------------------------------------
 # Scan
