@@ -8,7 +8,7 @@ KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: grade slice-synth slice-place slice-check slice-route-probe slice-early slice-layout check-floorplan-fails slice-area \
+.PHONY: grade slice-synth slice-place slice-check slice-check-final floorplan-bands-fails slice-route-probe slice-early slice-layout check-floorplan-fails slice-area \
         slice-cts slice-grt slice-route slice-gds slice-views slice-picture slice-signoff-layout \
         slice-clock-slew
 
@@ -121,10 +121,15 @@ slice-synth: $(SLICE_NETLIST)
 
 $(call product_stamps,$(SLICE_STAMPS),$(GRADE_FILES))
 
+# The slice is built for area: its placed setup slack of about 0.4 ns
+# pays for the slower logic.
+SLICE_SYNTH_GOAL := area
+
 $(SLICE_NETLIST): $(call content,$(SLICE_STAMPS),designs/nbldpc_slice.json $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl \
-                                                 $(AGED_CELLS) $(AGED_EDGE_SRAM))
+                                                 $(AGED_CELLS) $(AGED_EDGE_SRAM)) \
+                  $(call stage_settings,$(SLICE_STAMPS),synthesis,SYNTH_GOAL=$(SLICE_SYNTH_GOAL))
 	mkdir -p $(@D)
-	$(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
+	SYNTH_GOAL=$(SLICE_SYNTH_GOAL) $(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
 
 # --------------------------------------------------------------
 # Slice layout through placement
@@ -136,7 +141,8 @@ SLICE_PLACED  := $(SLICE_BUILD)/placed.def
 SLICE_HOOKS   := flow/slice_outline.tcl flow/scan_cells.tcl flow/scan_swap.tcl flow/tracks.tcl \
                  flow/slice_macros.tcl flow/rows.tcl flow/slice_pdn.tcl flow/check_supplies.tcl \
                  flow/scan_stitch.tcl flow/slice_pins.tcl flow/write_def.tcl flow/check_layout.tcl \
-                 flow/report_placed.tcl flow/spare_cells.tcl flow/spare_members.tcl
+                 flow/report_placed.tcl flow/spare_cells.tcl flow/spare_members.tcl \
+                 flow/slice_spare_areas.tcl
 SLICE_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SLICE_FLOW_SDC  := constraints/nbldpc_slice.flow.sdc
@@ -150,14 +156,15 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 slice-place: $(SLICE_PLACED)
 
 # The netlist comes from the project's own synthesis, so the stock flow
-# starts at its step 1_synth.
-$(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) \
+# starts at its step 1_synth. Every layout step reads the layout
+# constraints, so that placement already times the shift-mode reset.
+$(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(SLICE_FLOW_SDC) \
                                                    flow/nbldpc_slice.mk $(SLICE_HOOKS)) \
                  $(call stage_settings,$(SLICE_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS))
 	rm -rf $(SLICE_LAYOUT)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp $(SLICE_FUNC_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT_ROOT)/$(SLICE_FLOW_SDC)" > $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth do-floorplan do-place
 	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$@.part \
 	    $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_def.log)
@@ -177,7 +184,7 @@ $(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) 
 # --------------------------------------------------------------
 
 slice-check: $(SLICE_PLACED)
-	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_PLACED) FLOW_SETTINGS=flow/nbldpc_slice.mk \
+	FLOORPLAN_STAGE=placed LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_PLACED) FLOW_SETTINGS=flow/nbldpc_slice.mk \
 	    $(call layout_script,scripts/check_floorplan.tcl,$(SLICE_BUILD)/check_floorplan.log)
 	cat $(SLICE_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|floorplan)'
 
@@ -197,7 +204,7 @@ slice-layout: slice-place slice-check slice-early
 # A floorplan that breaks the targets must fail the check.
 check-floorplan-fails:
 	mkdir -p $(BUILD)/tests
-	if LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=tests/cases/floorplan_bad/bad.def \
+	if FLOORPLAN_STAGE=placed LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=tests/cases/floorplan_bad/bad.def \
 	    FLOW_SETTINGS=tests/cases/floorplan_bad/settings.mk \
 	    $(LAYOUT_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/tests/floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a floorplan that breaks the targets"; exit 1; \
@@ -318,6 +325,26 @@ slice-picture: $(SLICE_FINAL_DEF)
 	LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_slice.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/slice_picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 	cp $(BUILD)/nbldpc_slice.png $(SLICE_PICTURE)
+
+# The final database against the final band, in make signoff.
+slice-check-final: $(SLICE_FINAL_DEF)
+	FLOORPLAN_STAGE=final LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$(SLICE_FINAL_DEF) FLOW_SETTINGS=flow/nbldpc_slice.mk \
+	    $(call layout_script,scripts/check_floorplan.tcl,$(SLICE_BUILD)/check_floorplan_final.log)
+	cat $(SLICE_BUILD)/check_floorplan_final.log | grep -E '^(PASS|FAIL|floorplan)'
+
+# Each band must fail on the other stage's layout: the placed DEF lies
+# below the final band and the final DEF above the placed one.
+floorplan-bands-fails: $(SLICE_PLACED) $(SLICE_FINAL_DEF)
+	mkdir -p $(BUILD)/tests
+	for case in "final $(SLICE_PLACED)" "placed $(SLICE_FINAL_DEF)"; do \
+	    set -- $$case; \
+	    if FLOORPLAN_STAGE=$$1 LAYOUT_LEFS="$(SLICE_CELL_LEFS)" LAYOUT_DEF=$$2 FLOW_SETTINGS=flow/nbldpc_slice.mk \
+	        $(LAYOUT_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/tests/floorplan_band_$$1.log 2>&1; then \
+	        echo "FAIL floorplan-bands-fails: the $$1 band passed $$2"; exit 1; \
+	    fi; \
+	    grep "^FAIL utilization .* of the $$1 band" $(BUILD)/tests/floorplan_band_$$1.log; \
+	done
+	@echo "PASS floorplan-bands-fails: each band failed on the other stage's layout"
 
 # Standard-cell area by kind and unit at synthesis, placement and the
 # final database.

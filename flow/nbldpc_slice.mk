@@ -32,11 +32,14 @@ export LIB_FILES           = $(SLOW_LIB_FILES)
 # Floorplan
 # --------------------------------------------------------------
 
-# Placement adds port and repair buffers, about 6% of the netlist's
-# cell area, which the outline allows for.
+# The outline holds the final database's standard cells at 46% of the
+# core less the macros. The tree and the repairs move the final area by
+# up to 12,000 um2 from outline to outline, so the area is that of a
+# routed layout, and the layout routed on the outline that it gives
+# must read 45.5 to 46.5% in turn. This one reads 46.0%.
 export SLICE_ASPECT        = 1.4
 export SLICE_UTILIZATION   = 0.46
-export SLICE_PLACE_GROWTH  = 1.06
+export SLICE_FINAL_AREA    = 558470
 export CORE_MARGIN         = 4.0
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/slice_outline.tcl
@@ -63,6 +66,13 @@ export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/check_supplies.tcl
 # --------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+
+# The repair that timing-driven placement makes is not kept, since the
+# repair after placement buffers the same nets again. The seed is
+# pinned, with the thread count of the make call, so that a build
+# repeats the layout on which the outline was measured.
+export GPL_KEEP_OVERFLOW             = 0
+export GLOBAL_PLACEMENT_ARGS         = -random_seed 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_ROOT)/flow/slice_pins.tcl
 
@@ -74,15 +84,11 @@ export SCAN_CHAIN_MAX                = 1000
 # --------------------------------------------------------------
 
 # Clusters are placed after global placement, fixed, with their flops
-# on the core clock ahead of the tree. The grid covers the pipeline
-# area (five by five), the south channel between SRAM 1 and SRAM 2 and
-# the strips beside the SRAMs, so that every row position lies within
-# 150 um of a cluster. Boxes are in um: x0 y0 x1 y1 columns lines.
-export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spare_cells.tcl
-export SPARE_AREAS                   = 4.32 522.53 1047.36 1466.64 5 5 \
-                                       4.32 174.53 1047.36 196.80 5 1 \
-                                       4.32 7.56 164.24 522.53 1 3 \
-                                       887.07 7.56 1047.36 522.53 1 3
+# on the core clock ahead of the tree. The grid is derived from the core
+# and the placed SRAMs. It covers the pipeline area (five by five), the
+# south channel between SRAM 1 and SRAM 2 and the strips beside the
+# SRAMs, so that every row position lies within 150 um of a cluster.
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/slice_spare_areas.tcl
 export SPARE_CLOCK_NET               = clk_core
 export SPARE_RECORD                  = $(WORK_HOME)/spare_places.txt
 

@@ -6,8 +6,13 @@
 # Targets
 # --------------------------------------------------------------
 
+# Utilization is read on the final database at 45.5 to 46.5%. The tree,
+# hold cells and repairs after placement add 2.5% to the placed cell
+# area of the release outline (2.5 to 4.9% over the outlines tried), so
+# the placed layout that CI checks gets that band divided by 1.025.
 set aspect_range      {1.39 1.41}
-set utilization_range {44.5 47.5}
+set utilization_bands {placed {44.4 45.4} final {45.5 46.5}}
+set utilization_range [dict get $utilization_bands $::env(FLOORPLAN_STAGE)]
 set side_gap_min      40.0
 set channel_min       40.0
 set halo_min          10.0
@@ -78,7 +83,7 @@ foreach inst [$block getInsts] {
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict [expr {$utilization >= [lindex $utilization_range 0] && $utilization <= [lindex $utilization_range 1]}] \
-    utilization [format "%.1f %% (%.0f um2 of cells in %.0f um2)" $utilization $cell_area $free_area]
+    utilization [format "%.2f %% of the %s band (%.0f um2 of cells in %.0f um2)" $utilization $::env(FLOORPLAN_STAGE) $cell_area $free_area]
 
 # --------------------------------------------------------------
 # Edge-store SRAMs
@@ -165,8 +170,9 @@ verdict [expr {[dict keys $supply_layers] eq $supply_pin_layer}] supply_pins "on
 # Scan chains
 # --------------------------------------------------------------
 
-# Follows a scan net through the buffers and inverters that repair put
-# on it, to the next flop's SCD pin or to the chain's scan output.
+# Follows a scan net through the buffers, inverters and hold delay cells
+# that repair put on it, to the next flop's SCD pin or to the chain's
+# scan output.
 proc chain_step {net end_net} {
     set nets [list $net]
     set next ""
@@ -179,7 +185,7 @@ proc chain_step {net end_net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 set next $inst
-            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
