@@ -275,7 +275,11 @@ proc land_net {net allowed} {
         dict incr stats jogs
         continue
       }
-      if {[llength $downs] != 1 || [llength $ups] < 1} { dict incr stats unresolved; continue }
+      if {[llength $downs] != 1 || [llength $ups] < 1} {
+        dict incr stats unresolved
+        if {[llength $downs] >= 2} { joined_pins $net $nodes }
+        continue
+      }
       set down_item [lindex $items [lindex $downs 0]]
       set up_item [lindex $items [lindex $ups 0]]
       set up_items [lmap up $ups {lindex $items $up}]
@@ -546,6 +550,24 @@ proc clock_cell_at_fault {names box trunk_names} {
     return ""
 }
 
+# Two pins that the router joined below the rule's layers, as between
+# abutting clock cells, leave no room for a landing on each. The load
+# cells at such a joint are noted, so that they can be moved apart.
+proc joined_pins {net nodes} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [$iterm getBBox]
+        foreach node $nodes {
+            lassign $node x y
+            if {$x >= [$pin xMin] && $x <= [$pin xMax] && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+                set name [[$iterm getInst] getName]
+                if {$name ni $::landing_joined} { lappend ::landing_joined $name }
+                break
+            }
+        }
+    }
+}
+
 # Moves a cell to the nearest row position within reach, 1 um or more
 # from those it has held, that leaves the given number of free sites on
 # either side and keeps the gap from every macro. Returns the distance
@@ -675,6 +697,7 @@ set landing_moves      [open $landing_dir/moved.txt w]
 for {set round 1} {$round <= $landing_rounds} {incr round} {
     set before [dict create]
     set totals [dict create widened 0 patches 0 jogs 0 unresolved 0]
+    set ::landing_joined {}
     foreach net $landing_trunks {
         if {[$net getWire] eq "NULL"} continue
         dict set before [$net getName] [decode $net]
@@ -687,7 +710,19 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     utl::report "Clock landing round $round: [dict get $totals widened] tapers widened,\
         [dict get $totals patches] patch sides widened, [dict get $totals jogs] jogs stacked,\
         [dict get $totals unresolved] left, [llength $violations] router violations"
-    if {![llength $violations]} break
+
+    # Load cells whose pins the router joined to another pin below the
+    # rule's layers are moved like cells at a fault, up to the limit.
+    set joined {}
+    foreach name $::landing_joined {
+        if {[dict exists $landing_held $name] && [llength [dict get $landing_held $name]] > $landing_move_limit} continue
+        lappend joined [$landing_block findInst $name]
+    }
+    if {[llength $joined]} {
+        utl::report "Clock landing round $round: pins joined below the rule's layers at\
+            [join $::landing_joined { }]"
+    }
+    if {![llength $violations] && ![llength $joined]} break
 
     # From the freezing round on, a trunk that a fault names gets back
     # its wire as the round found it, which the router had left clean,
@@ -742,7 +777,7 @@ for {set round 1} {$round <= $landing_rounds} {incr round} {
     # From the moving round on, a clock cell with a pin at a fault is
     # moved to a free landing nearby, and every net on it is routed
     # again, up to a limit of moves a cell.
-    set moving {}
+    set moving $joined
     if {$round >= $landing_move_from} {
         foreach record $violations {
             lassign $record type names box
