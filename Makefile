@@ -11,11 +11,9 @@ THREADS     ?= 8
 include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
-include flow/metal.mk
 include flow/handoff.mk
 include tools/checks.mk
 include scripts/signoff.mk
-include scripts/masks.mk
 include scripts/integration.mk
 include scripts/decks.mk
 
@@ -69,7 +67,7 @@ handoff: slice-handoff top-handoff
 # --------------------------------------------------------------
 
 ci: check-model bench mutants grade slice-layout check-floorplan-fails slice-equivalence equivalence-fails xcheck xcheck-fails top-early \
-    integration-figures-fails base-check base-check-fails top-check-floorplan-fails
+    integration-figures-fails top-check-floorplan-fails
 
 clean:
 	rm -rf build/*

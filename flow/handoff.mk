@@ -19,9 +19,9 @@ HANDOFF_SCRIPTS     := flow/handoff_common.tcl flow/handoff_check_lef.tcl flow/h
                        flow/spare_use.tcl
 
 # Lists of the spares that a metal-only change wired in, one a level.
-# An empty name means that the level uses none. The top's comes from
-# its edit stage.
+# An empty name means that the level uses none.
 SLICE_SPARE_USED ?=
+TOP_SPARE_USED   ?=
 
 # Largest difference, in ns, between a time under the stand-alone SDC
 # and under the project's, which write_sdc rounds to 1e-6 ns.
@@ -111,17 +111,8 @@ $(SLICE_HANDOFF_CHECK)/summary.txt: $(SLICE_VIEW_LEF) $(SLICE_FINAL_GDS) $(call 
 
 top-handoff: $(TOP_HANDOFF_CHECK)/summary.txt
 
-# The top is handed off as changed by metal alone, with the mask list of
-# its GDS against the base's beside it.
-$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_METAL_GDS) $(TOP_FINAL_GDS) scripts/gds_layers.py \
-                                  $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS)) $(TOP_SPARE_USED)
-	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_METAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS),$(TOP_METAL_FINAL_DB),$(TOP_SPARE_USED))
-	mv $(TOP_HANDOFF_CHECK)/summary.txt $(TOP_HANDOFF_CHECK)/summary.txt.part
-	python3 scripts/gds_layers.py --base $(TOP_FINAL_GDS) --new $(TOP_HANDOFF)/nbldpc_top.gds \
-	    --list $(TOP_HANDOFF)/nbldpc_top.masks.tsv > $(TOP_HANDOFF_CHECK)/masks.log 2>&1 || { cat $(TOP_HANDOFF_CHECK)/masks.log; exit 1; }
-	test -s $(TOP_HANDOFF)/nbldpc_top.masks.tsv
-	grep -h '^PASS gds layers: ' $(TOP_HANDOFF_CHECK)/masks.log | tee -a $(TOP_HANDOFF_CHECK)/summary.txt.part
-	mv $(TOP_HANDOFF_CHECK)/summary.txt.part $(TOP_HANDOFF_CHECK)/summary.txt
+$(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call content,$(TOP_STAMPS),$(HANDOFF_SCRIPTS)) $(TOP_SPARE_USED)
+	$(call handoff,nbldpc_top,$(TOP_VIEWS),$(TOP_FINAL_GDS),$(TOP_HANDOFF),$(TOP_HANDOFF_CHECK),$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_CORNERS),$(TOP_CELL_LEFS),$(TOP_ECO_FINAL_DB),$(TOP_SPARE_USED))
 
 # --------------------------------------------------------------
 # Bad inputs

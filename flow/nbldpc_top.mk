@@ -80,16 +80,18 @@ export SCAN_CHAIN_MAX = 1000
 # --------------------------------------------------------------
 
 # Clusters stand in the north band only, never in the channels between
-# the slices: two lines of 14 below the channel SRAMs, and one line
-# above them and on each side, so that every row position lies within
-# 200 um of a cluster. Boxes are in um: x0 y0 x1 y1 columns lines.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
-export SPARE_AREAS           = 20.16 1503.54 4346.40 1932.92 14 2 \
-                               20.16 1892.92 935.12 2132.16 4 1 \
-                               3430.80 1892.92 4346.40 2132.16 4 1 \
-                               935.12 2071.70 3430.80 2132.16 7 1
-export SPARE_CLOCK_NET       = clk_core
-export SPARE_RECORD          = $(WORK_HOME)/spare_places.txt
+# the slices: two lines below the channel SRAMs, and one line above them
+# and on each side. The boxes follow the placed slices and SRAMs, and
+# each gets the columns that keep it within the grid reach of a grid
+# point. The reach is 10 um short of the spare check's 200 um, for
+# clusters moved off their points by keep-outs. Two clusters on the
+# framer clock stand among the output unit's registers.
+export POST_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/top_spare_areas.tcl
+export TOP_SPARE_GRID_REACH       = 190
+export SPARE_CLOCK_NET            = clk_core
+export TOP_SPARE_FRAMER_CLOCK     = clk_framer
+export TOP_SPARE_FRAMER_CLUSTERS  = 2
+export SPARE_RECORD               = $(WORK_HOME)/spare_places.txt
 
 # --------------------------------------------------------------
 # Clock tree and repair

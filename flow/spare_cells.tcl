@@ -117,41 +117,61 @@ proc spare_place_near {x y rows keepouts width height row_height site} {
 # Grid positions
 # --------------------------------------------------------------
 
-# SPARE_AREAS lists boxes in um with a column and row count each. Every
-# grid point moves to the nearest free place.
+# Each area is a box in um with a column and row count and the clock of
+# its flops. A level that draws its own areas sets ::spare_areas before
+# it sources this file; otherwise SPARE_AREAS lists the boxes, all on
+# SPARE_CLOCK_NET. Every grid point moves to the nearest free place.
+if {![info exists ::spare_areas]} {
+    set ::spare_areas [lmap {x0 y0 x1 y1 columns lines} $::env(SPARE_AREAS) {
+        list $x0 $y0 $x1 $y1 $columns $lines $::env(SPARE_CLOCK_NET)
+    }]
+}
+
 set points {}
-foreach {x0 y0 x1 y1 columns lines} $::env(SPARE_AREAS) {
+foreach area $::spare_areas {
+    lassign $area x0 y0 x1 y1 columns lines clock
     for {set j 0} {$j < $lines} {incr j} {
         for {set i 0} {$i < $columns} {incr i} {
             lappend points [list [expr {round(($x0 + ($x1 - $x0) * ($i + 0.5) / $columns) * $dbu)}] \
-                                 [expr {round(($y0 + ($y1 - $y0) * ($j + 0.5) / $lines) * $dbu)}]]
+                                 [expr {round(($y0 + ($y1 - $y0) * ($j + 0.5) / $lines) * $dbu)}] $clock]
         }
     }
 }
 
 set places {}
 foreach point $points {
-    lassign $point x y
+    lassign $point x y clock
     set place [spare_place_near $x $y $rows $keepouts $cluster_width $cluster_height $row_height $site_width]
     if {$place eq ""} { error "no free place for a spare cluster near [expr {$x / $dbu}] [expr {$y / $dbu}]" }
     lassign $place distance cx cy
-    lappend places [list $cx $cy]
+    lappend places [list $cx $cy $clock]
     lappend keepouts [list $cx $cy [expr {$cx + $cluster_width}] [expr {$cy + $cluster_height}]]
-    puts [format "spare cluster %2d at %8.2f %8.2f, %6.1f um from its grid point" \
-              [llength $places] [expr {$cx / $dbu}] [expr {$cy / $dbu}] [expr {$distance / $dbu}]]
+    puts [format "spare cluster %2d at %8.2f %8.2f, %6.1f um from its grid point, on %s" \
+              [llength $places] [expr {$cx / $dbu}] [expr {$cy / $dbu}] [expr {$distance / $dbu}] $clock]
 }
 
 # --------------------------------------------------------------
 # Clusters
 # --------------------------------------------------------------
 
-set clock_net [$block findNet $::env(SPARE_CLOCK_NET)]
-if {$clock_net eq "NULL"} { error "clock net $::env(SPARE_CLOCK_NET) not found" }
+# The flops join their clock's net ahead of the tree build, so that the
+# tree drives them as it does the design's registers. The placement
+# record names the clock of each flop.
+set clock_nets [dict create]
+foreach place $places {
+    set clock [lindex $place 2]
+    if {[dict exists $clock_nets $clock]} continue
+    set net [$block findNet $clock]
+    if {$net eq "NULL"} { error "clock net $clock not found" }
+    dict set clock_nets $clock $net
+}
 
 set record [open $::env(SPARE_RECORD) w]
 set number 0
+set clusters_by_clock [dict create]
 foreach place $places {
-    lassign $place cx cy
+    lassign $place cx cy clock
+    dict incr clusters_by_clock $clock
     set prefix [format "spare_%02d" $number]
     set cursor [list [expr {$cx + $site_width}] [expr {$cx + $site_width}] [expr {$cx + $site_width}]]
     set ties [dict create]
@@ -180,13 +200,15 @@ foreach place $places {
         foreach {pin tie} $inputs {
             [$inst findITerm $pin] connect [dict get $ties $tie]
         }
+        set box [$inst getBBox]
+        set line [format "%s %s %d %d %s" [$inst getName] $cell [$box xMin] [$box yMin] [$inst getOrient]]
         if {[string match dff* $member]} {
-            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+            append line " $clock"
         } else {
             $inst setDoNotTouch 1
         }
-        set box [$inst getBBox]
-        puts $record [format "%s %s %d %d %s" [$inst getName] $cell [$box xMin] [$box yMin] [$inst getOrient]]
+        puts $record $line
     }
     foreach net [dict values $ties] {
         $net setDoNotTouch 1
@@ -196,4 +218,5 @@ foreach place $places {
 close $record
 
 global_connect
-puts "spare clusters: $number, [expr {$number * [llength $::spare_members] / 4}] cells"
+puts "spare clusters: $number, [expr {$number * [llength $::spare_members] / 4}] cells,\
+    [join [lmap {clock count} $clusters_by_clock {format "%d on %s" $count $clock}] {, }]"

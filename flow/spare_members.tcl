@@ -4,7 +4,7 @@
 
 # Each entry is a member name, its cell, its row in the cluster and the
 # tie cell that holds each input. The flops' reset is held inactive by
-# the tie-high cell and their clock pins join the clock net.
+# the tie-high cell and their clock pins join the cluster's clock net.
 set ::spare_members {
     dff0   sg13g2_sdfrbpq_1 0 {D lo0 SCD lo0 SCE lo0 RESET_B hi0}
     hi0    sg13g2_tiehi     0 {}

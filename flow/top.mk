@@ -5,7 +5,7 @@
 # Included after tools/tools.mk and flow/flow.mk, whose grade files,
 # kit paths and tool macros it uses.
 
-.PHONY: top-standin top-synth top-place top-check top-check-floorplan-fails top-report top-early top-layout \
+.PHONY: top-standin top-synth top-place top-check top-check-final top-check-floorplan-fails top-report top-early top-layout \
         top-cts top-grt top-eco top-route top-gds top-picture top-signoff-layout top-clock-slew \
         top-views
 
@@ -63,12 +63,6 @@ TOP_RTL := rtl/nbldpc_code_pkg.sv rtl/nbldpc_gf16_pkg.sv rtl/nbldpc_schedule_pkg
            rtl/nbldpc_vnu_minimum.sv rtl/nbldpc_vnu_decision.sv rtl/nbldpc_vnu_node.sv rtl/nbldpc_vnu.sv \
            rtl/nbldpc_syndrome.sv rtl/nbldpc_hd_buffer.sv rtl/nbldpc_output.sv rtl/nbldpc_top.sv
 
-# The top's layout keeps release 1.2's base layers, so it is built from
-# release 1.2's copies of the files that later metal-only changes touch.
-# The RTL as it stands is synthesized for sign-off beside it.
-TOP_BASE_DIR := base/release12
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(TOP_BASE_DIR)/$(file)),$(file)))
-
 TOP_FUNC_SDC  := constraints/nbldpc_top.func.sdc
 TOP_SHIFT_SDC := constraints/nbldpc_top.shift.sdc
 TOP_LIBS      := $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB)
@@ -77,10 +71,13 @@ TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_BASE_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
-                                             $(SLICE_LIB))
+# The file list is a setting of the stage, so that a changed list redoes
+# the synthesis even where the stamp of every listed file is current.
+$(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
+                                             $(SLICE_LIB)) \
+                $(call stage_settings,$(TOP_STAMPS),synth,$(TOP_RTL))
 	mkdir -p $(@D)
-	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_BASE_RTL))
+	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_RTL))
 
 # --------------------------------------------------------------
 # Top layout through placement
@@ -242,22 +239,10 @@ TOP_ECO_SLEW_MARGIN := 12
 # passes use the base route's settings.
 TOP_ECO_LANDING := CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYERS="Metal4 Metal5" \
                    CLOCK_LANDING_ROUNDS=20 CLOCK_LANDING_FREEZE=20 CLOCK_LANDING_MOVE_FROM=5 \
-                   CLOCK_LANDING_MOVE_LIMIT=4 CLOCK_LANDING_PAD=2 CLOCK_LANDING_MACRO_GAP=2 CLOCK_LANDING_REACH=20 \
+                   CLOCK_LANDING_MOVE_LIMIT=4 CLOCK_LANDING_PAD=2 CLOCK_LANDING_MACRO_GAP=2 CLOCK_LANDING_MACRO_CLEAR=1.5 \
+                   CLOCK_LANDING_REACH=20 \
                    ROUTE_CLOSURE_PASSES=3 ROUTE_SETUP_MARGIN=0.05 ROUTE_HOLD_MARGIN=0.05 \
                    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-
-# The signed-off top is the metal-only change of the base (flow/metal.mk).
-# Its edit stage is the flow variant metal, whose database stands in as
-# 6_1_fill.odb as the ECO's does.
-TOP_METAL_DIR      := $(TOP_BUILD)/metal
-TOP_METAL_RESULTS  := $(TOP_LAYOUT)/results/ihp-sg13g2/nbldpc_top/metal
-TOP_METAL_DB       := $(TOP_METAL_RESULTS)/6_1_fill.odb
-TOP_METAL_FINAL_DB := $(TOP_METAL_RESULTS)/6_final.odb
-TOP_METAL_DEF      := $(TOP_METAL_DIR)/final.def
-TOP_METAL_GDS      := $(TOP_METAL_DIR)/final.gds
-TOP_METAL_REPORTS  := $(TOP_BUILD)/reports/metal
-TOP_SPARE_USED     := $(TOP_METAL_REPORTS)/used_spares.tsv
-TOP_CHANGED_NETLIST := $(TOP_METAL_DIR)/synth/synth.v
 
 top-eco: $(TOP_ECO_FINAL_DB)
 
@@ -297,6 +282,13 @@ $(TOP_FINAL_DEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_cloc
 	grep -E '^PASS:' $(TOP_BUILD)/clock_check.log
 	mv $@.part $@
 
+# The final database against the same targets, in make signoff.
+top-check-final: $(TOP_FINAL_DEF)
+	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) FLOW_SETTINGS=flow/nbldpc_top.mk \
+	    TOP_PIN_ORDER=flow/top_pins.order \
+	    $(call layout_script,flow/top_check_floorplan.tcl,$(TOP_BUILD)/check_floorplan_final.log)
+	grep -E '^(PASS|FAIL|floorplan)' $(TOP_BUILD)/check_floorplan_final.log
+
 top-gds: $(TOP_FINAL_GDS)
 
 # The stock merge streams the final DEF from its own folder, where the
@@ -307,14 +299,14 @@ $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(call content,$(TOP_STAMPS),$(SLICE_FINAL_GD
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # The picture is generated and committed beside this rule.
-top-picture: $(TOP_METAL_DEF)
+top-picture: $(TOP_FINAL_DEF)
 	mkdir -p $(dir $(TOP_PICTURE))
-	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_METAL_DEF) PICTURE=$(BUILD)/nbldpc_top.png \
+	LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) PICTURE=$(BUILD)/nbldpc_top.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	cp $(BUILD)/nbldpc_top.png $(TOP_PICTURE)
 
 # Layout checks of sign-off, for a run between layouts.
-top-signoff-layout: $(TOP_METAL_DEF) $(TOP_METAL_GDS) $(TOP_CHANGED_NETLIST)
+top-signoff-layout: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
 	$(SIGNOFF) run signoff/nbldpc_top.toml --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 	    --out build/signoff/top_layout
 
@@ -328,7 +320,7 @@ TOP_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p
                                       $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
                                       $(SLICE_FAST_LIB)
 
-top-clock-slew: $(TOP_METAL_DEF)
+top-clock-slew: $(TOP_FINAL_DEF)
 	for corner in $(SLICE_CORNERS); do \
 	    case $$corner in \
 	        aged_slow_1p08V_125C) libs="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" ;; \
@@ -337,8 +329,8 @@ top-clock-slew: $(TOP_METAL_DEF)
 	    esac; \
 	    for mode in func shift; do \
 	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$$libs" \
-	        LAYOUT_DB=$(TOP_METAL_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
-	        LAYOUT_SPEF=$(TOP_METAL_RESULTS)/6_final.spef \
+	        LAYOUT_DB=$(TOP_ECO_FINAL_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	        LAYOUT_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	        $(call layout_script,flow/top_clock_slew.tcl,$(TOP_BUILD)/clock_slew_$${corner}_$$mode.log); \
 	        tail -2 $(TOP_BUILD)/clock_slew_$${corner}_$$mode.log; \
 	    done; \
@@ -355,22 +347,21 @@ TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(addprefix $(TOP_VIEWS)/nbldpc_top,.v .pg.v .
 
 top-views: $(TOP_VIEW_LEF)
 
-# The views come from the database after the metal-only change, as at
-# the slice from its final database: the netlists and parasitics from
-# the database itself, each mode's stand-alone SDC resolved on it at the
-# aged slow corner, and every corner's timing view from the functional
-# one.
-$(TOP_VIEW_LEF): $(TOP_METAL_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
+# The views come from the database after the ECO, as at the slice: the
+# netlists and parasitics from the database itself, each mode's
+# stand-alone SDC resolved on it at the aged slow corner, and every
+# corner's timing view from the functional one.
+$(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
                                                     $(SLICE_TIMING_VIEWS) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
                                                     flow/views_top.tcl)
 	rm -f $(TOP_VIEW_FILES) $@.part
 	mkdir -p $(TOP_VIEWS)
-	LAYOUT_DB=$(TOP_METAL_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
+	LAYOUT_DB=$(TOP_ECO_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
 	    $(call layout_script,flow/handoff_netlist.tcl,$(TOP_VIEWS)/netlist.log)
 	for mode in func shift; do \
 	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_top.$$mode.sdc \
 	    HANDOFF_SDC=$(TOP_VIEWS)/nbldpc_top.$$mode.sdc VIEW_LIBS="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" \
-	    LAYOUT_DB=$(TOP_METAL_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
+	    LAYOUT_DB=$(TOP_ECO_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
 	    $(call layout_script,flow/handoff_sdc.tcl,$(TOP_VIEWS)/sdc_$$mode.log); \
 	done
 	for corner in $(SLICE_CORNERS); do \
@@ -379,7 +370,7 @@ $(TOP_VIEW_LEF): $(TOP_METAL_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_S
 	        typ_1p20V_25C)        libs="$(TOP_VIEW_LIBS_typ_1p20V_25C)"; lef= ;; \
 	        fast_1p32V_m40C)      libs="$(TOP_VIEW_LIBS_fast_1p32V_m40C)"; lef= ;; \
 	    esac; \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(TOP_METAL_FINAL_DB) \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" LAYOUT_DB=$(TOP_ECO_FINAL_DB) \
 	    VIEW_SDC=$(TOP_VIEWS)/nbldpc_top.func.sdc VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef VIEW_DIR=$(TOP_VIEWS) \
 	    VIEW_LEF=$$lef \
 	    $(call layout_script,flow/views_top.tcl,$(TOP_VIEWS)/views_$$corner.log); \

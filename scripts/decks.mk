@@ -43,10 +43,9 @@ $(ANTENNA_DECK): scripts/antenna_strict.py $(ANTENNA_KIT)
 	$(PYTHON) scripts/antenna_strict.py deck --out $@
 
 # Each level records its exit status and run time beside its report,
-# and the summary judges them. Run with -j2 to check both at once. The
-# top is checked as changed by metal alone.
+# and the summary judges them. Run with -j2 to check both at once.
 ANTENNA_GDS_slice := $(SLICE_FINAL_GDS)
-ANTENNA_GDS_top   := $(TOP_METAL_GDS)
+ANTENNA_GDS_top   := $(TOP_FINAL_GDS)
 
 antenna-strict-slice antenna-strict-top: antenna-strict-%: $(ANTENNA_DECK)
 	rm -f $(ANTENNA_DIR)/$*.lyrdb $(ANTENNA_DIR)/$*.log $(ANTENNA_DIR)/$*.run

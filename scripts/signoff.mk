@@ -162,7 +162,7 @@ slice-clock-layers: scripts/clock_layers.tcl
 	$(call clock_layers,slice,$(SLICE_FINAL_DB),Metal3 Metal4,clk_core)
 
 top-clock-layers: scripts/clock_layers.tcl
-	$(call clock_layers,top,$(TOP_METAL_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
+	$(call clock_layers,top,$(TOP_ECO_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
 
 # Copies of the routed slice with one trunk net on a 20 um Metal2 wire,
 # and on a 3 um taper on Metal3.
@@ -223,7 +223,7 @@ slice-spares: $(SPARE_CHECK_SCRIPTS) $(SLICE_SPARE_USED)
 	$(call spares,slice,$(SLICE_FINAL_DB),$(SLICE_LAYOUT)/spare_places.txt,$(SLICE_SPARE_REACH),$(SLICE_SPARE_USED))
 
 top-spares: $(SPARE_CHECK_SCRIPTS) $(TOP_SPARE_USED)
-	$(call spares,top,$(TOP_METAL_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH),$(TOP_SPARE_USED))
+	$(call spares,top,$(TOP_ECO_FINAL_DB),$(TOP_LAYOUT)/spare_places.txt,$(TOP_SPARE_REACH),$(TOP_SPARE_USED))
 
 # A copy of the final slice without the cluster spare_05 must fail.
 spares-fails: $(SPARE_CHECK_SCRIPTS) tests/cases/spares_cluster_removed/remove_cluster.tcl
@@ -269,6 +269,29 @@ spares-used-fails: $(SPARE_CHECK_SCRIPTS) $(SPARES_USED_CASE)/use_pair.tcl $(SPA
 	grep -h '^PASS spares: .*, 2 used, ' $(OWN_CHECKS)/spares_used_fails/listed.log
 	@echo "PASS spares-used-fails: the unlisted use was found and the listed one passed"
 
+# A copy of the final top whose first framer spare flop hangs on the
+# leaf of a core spare flop must fail on that flop alone.
+SPARES_CLOCK_CASE := tests/cases/spares_wrong_clock
+
+.PHONY: spares-clock-fails
+spares-clock-fails: $(SPARE_CHECK_SCRIPTS) $(SPARES_CLOCK_CASE)/move_clock.tcl
+	rm -rf $(OWN_CHECKS)/spares_clock_fails
+	mkdir -p $(OWN_CHECKS)/spares_clock_fails
+	LAYOUT_DB=$(TOP_ECO_FINAL_DB) SPARE_RECORD=$(TOP_LAYOUT)/spare_places.txt \
+	    BAD_DB=$(OWN_CHECKS)/spares_clock_fails/wrong_clock.odb \
+	    $(call layout_script,$(SPARES_CLOCK_CASE)/move_clock.tcl,$(OWN_CHECKS)/spares_clock_fails/build.log)
+	if LAYOUT_DB=$(OWN_CHECKS)/spares_clock_fails/wrong_clock.odb SPARE_RECORD=$(TOP_LAYOUT)/spare_places.txt \
+	    SPARE_REACH=$(TOP_SPARE_REACH) SPARE_USED= REPORT_DIR=$(OWN_CHECKS)/spares_clock_fails \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/spare_check.tcl \
+	    > $(OWN_CHECKS)/spares_clock_fails/run.log 2>&1; then \
+	    echo "FAIL spares-clock-fails: the framer spare flop on clk_core passed"; exit 1; \
+	fi
+	flop=$$(sed -n 's|^moved \([^ ]*\)/CLK .*|\1|p' $(OWN_CHECKS)/spares_clock_fails/build.log); \
+	test -n "$$flop" && grep -h "^fault: $$flop/CLK is on clk_core, not on clk_framer as placed$$" \
+	    $(OWN_CHECKS)/spares_clock_fails/run.log
+	grep -h '^FAIL spares: 1 faults, ' $(OWN_CHECKS)/spares_clock_fails/run.log
+	@echo "PASS spares-clock-fails: the framer spare flop on the core clock was found"
+
 # The pictures are generated from the hand-off GDS and spare maps of a
 # build folder and committed.
 SPARE_PICTURE_BUILD ?= build
@@ -280,22 +303,6 @@ spare-pictures: scripts/spare_picture.py
 	python3 scripts/spare_picture.py --gds $(SPARE_PICTURE_BUILD)/nbldpc_top/handoff/nbldpc_top.gds \
 	    --spares $(SPARE_PICTURE_BUILD)/nbldpc_top/handoff/nbldpc_top.spares.tsv \
 	    --out doc/images/spares_nbldpc_top.png --width 1000 --grow 15
-
-# The record of the metal-only change, drawn from the changed top's final
-# DEF and GDS, its list of used spares and its touched nets. The picture is
-# generated and committed. Each mark is INSTANCE=LABEL.
-METAL_PICTURE_DEF   ?= $(TOP_METAL_DEF)
-METAL_PICTURE_GDS   ?= $(TOP_METAL_GDS)
-METAL_PICTURE_USED  ?= $(TOP_SPARE_USED)
-METAL_PICTURE_NETS  ?= $(TOP_METAL_REPORTS)/touched_nets.txt
-METAL_PICTURE_MARKS ?= u_hd_buffer.status\[7\]$$_DFF_P_=u_hd_buffer.status[7]
-
-.PHONY: metal-picture
-metal-picture: scripts/metal_picture.py
-	python3 scripts/metal_picture.py --def $(METAL_PICTURE_DEF) --gds $(METAL_PICTURE_GDS) \
-	    --used $(METAL_PICTURE_USED) --nets $(METAL_PICTURE_NETS) \
-	    $(foreach mark,$(METAL_PICTURE_MARKS),--mark '$(mark)') \
-	    --out doc/images/metal_change_nbldpc_top.png --width 1200
 
 # --------------------------------------------------------------
 # Pictures of the clock landings
@@ -358,15 +365,16 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
           echo "$$result $(1)" | tee -a $(VERDICTS); \
           grep -h -E '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_DIR)/$(1).log | sed 's/^/    /' || tail -5 $(SIGNOFF_DIR)/$(1).log
 
-SIGNOFF_BUILD  := slice-views slice-gds top-gds base-check top-metal-gds top-changed-synth
+SIGNOFF_BUILD  := slice-views slice-gds top-gds
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
-                  slice-check top-check top-metal-check slice-spares top-spares masks final-scan-sim xcheck \
+                  slice-check slice-check-final top-check top-check-final slice-spares top-spares final-scan-sim xcheck \
                   readme-figures
 
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
 SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails \
-                  spares-used-fails base-check-fails masks-fails top-check-floorplan-fails
+                  spares-used-fails spares-clock-fails top-check-floorplan-fails check-floorplan-fails \
+                  floorplan-bands-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)

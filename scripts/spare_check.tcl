@@ -77,9 +77,48 @@ foreach kind [lsort [dict keys $kinds]] {
 if {[llength $full] == 0} { fault "no full spare cluster" }
 
 # --------------------------------------------------------------
+# Placement record
+# --------------------------------------------------------------
+
+# Each line holds a spare's name, cell, place and orientation, and a
+# flop's line the clock that it was placed on.
+set recorded [dict create]
+set recorded_clocks [dict create]
+set record [open $::env(SPARE_RECORD)]
+while {[gets $record line] >= 0} {
+    lassign $line name cell x y orient clock
+    dict set recorded $name [list $cell $x $y $orient]
+    if {$clock ne ""} { dict set recorded_clocks $name $clock }
+}
+close $record
+
+# Walks back from a clock pin through buffers, inverters and clock gates
+# to the port that drives it.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set source [$inst findITerm CLK]
+        if {$source eq "NULL"} {
+            set source [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+        }
+        if {$source eq ""} break
+        set net [$source getNet]
+    }
+    return ""
+}
+
+# --------------------------------------------------------------
 # Ties, clock pins and open outputs of the unused spares
 # --------------------------------------------------------------
 
+set flop_clocks [dict create]
 foreach prefix [dict keys $clusters] {
     foreach {member cell row inputs} $::spare_members {
         set name ${prefix}_$member
@@ -98,6 +137,14 @@ foreach prefix [dict keys $clusters] {
                 if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
                     fault "$name/CLK is not on a leaf of the clock tree ([$net getName])"
                 }
+                set clock [clock_port $iterm]
+                dict incr flop_clocks [expr {$clock eq "" ? "no port" : $clock}]
+                if {![dict exists $recorded_clocks $name]} {
+                    fault "$name has no clock in the placement record"
+                } elseif {$clock ne [dict get $recorded_clocks $name]} {
+                    fault "$name/CLK is on [expr {$clock eq "" ? "no clock port" : $clock}],\
+                        not on [dict get $recorded_clocks $name] as placed"
+                }
             }
         }
 
@@ -107,6 +154,8 @@ foreach prefix [dict keys $clusters] {
         }
     }
 }
+
+puts "unused spare flops by clock: [join [lmap {clock count} $flop_clocks {format "%s %d" $clock $count}] {, }]"
 
 # Tie fanout
 foreach prefix [dict keys $clusters] {
@@ -124,14 +173,6 @@ foreach prefix [dict keys $clusters] {
 # --------------------------------------------------------------
 # Places against the placement record
 # --------------------------------------------------------------
-
-set recorded [dict create]
-set record [open $::env(SPARE_RECORD)]
-while {[gets $record line] >= 0} {
-    lassign $line name cell x y orient
-    dict set recorded $name [list $cell $x $y $orient]
-}
-close $record
 
 set moved 0
 dict for {name place} $recorded {
@@ -271,4 +312,4 @@ if {[llength $faults]} {
     puts "FAIL spares: [llength $faults] faults, $summary"
     exit 1
 }
-puts "PASS spares: $summary, every unused spare tied and unloaded, none moved"
+puts "PASS spares: $summary, every unused spare tied and unloaded and every unused flop on its clock, none moved"

@@ -9,21 +9,10 @@ design  = "design.json"
 # every tool gets three times its usual time-out.
 patience = 3
 
-# The top is release 1.2's layout with a metal-only change: the changed
-# RTL's netlist, and the layout of the edit stage.
 [files]
-synth = "build/nbldpc_top/metal/synth/synth.v"
-def   = "build/nbldpc_top/metal/final.def"
-gds   = "build/nbldpc_top/metal/final.gds"
-
-# The base is release 1.2's top, rebuilt and checked against its DEF's
-# digest. The change rewires spares and existing cells on Metal1 to
-# Metal3 and their vias alone.
-[frozen]
-start  = "build/nbldpc_top/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 changes the top by metal and via masks alone on release 1.2's base layers"
+synth = "build/nbldpc_top/synth/synth.v"
+def   = "build/nbldpc_top/final.def"
+gds   = "build/nbldpc_top/final.gds"
 
 # --------------------------------------------------------------
 # Corners and macros
@@ -113,23 +102,23 @@ sources.VDD = [
     ["TopMetal2", 1.0, 1822.68],
     ["TopMetal2", 1.0, 1942.68],
     ["TopMetal2", 1.0, 2062.68],
-    ["TopMetal2", 4365.56, 142.68],
-    ["TopMetal2", 4365.56, 262.68],
-    ["TopMetal2", 4365.56, 382.68],
-    ["TopMetal2", 4365.56, 502.68],
-    ["TopMetal2", 4365.56, 622.68],
-    ["TopMetal2", 4365.56, 742.68],
-    ["TopMetal2", 4365.56, 862.68],
-    ["TopMetal2", 4365.56, 982.68],
-    ["TopMetal2", 4365.56, 1102.68],
-    ["TopMetal2", 4365.56, 1222.68],
-    ["TopMetal2", 4365.56, 1342.68],
-    ["TopMetal2", 4365.56, 1462.68],
-    ["TopMetal2", 4365.56, 1582.68],
-    ["TopMetal2", 4365.56, 1702.68],
-    ["TopMetal2", 4365.56, 1822.68],
-    ["TopMetal2", 4365.56, 1942.68],
-    ["TopMetal2", 4365.56, 2062.68],
+    ["TopMetal2", 4331.0, 142.68],
+    ["TopMetal2", 4331.0, 262.68],
+    ["TopMetal2", 4331.0, 382.68],
+    ["TopMetal2", 4331.0, 502.68],
+    ["TopMetal2", 4331.0, 622.68],
+    ["TopMetal2", 4331.0, 742.68],
+    ["TopMetal2", 4331.0, 862.68],
+    ["TopMetal2", 4331.0, 982.68],
+    ["TopMetal2", 4331.0, 1102.68],
+    ["TopMetal2", 4331.0, 1222.68],
+    ["TopMetal2", 4331.0, 1342.68],
+    ["TopMetal2", 4331.0, 1462.68],
+    ["TopMetal2", 4331.0, 1582.68],
+    ["TopMetal2", 4331.0, 1702.68],
+    ["TopMetal2", 4331.0, 1822.68],
+    ["TopMetal2", 4331.0, 1942.68],
+    ["TopMetal2", 4331.0, 2062.68],
 ]
 sources.VSS = [
     ["TopMetal2", 1.0, 82.68],
@@ -150,24 +139,24 @@ sources.VSS = [
     ["TopMetal2", 1.0, 1882.68],
     ["TopMetal2", 1.0, 2002.68],
     ["TopMetal2", 1.0, 2122.68],
-    ["TopMetal2", 4365.56, 82.68],
-    ["TopMetal2", 4365.56, 202.68],
-    ["TopMetal2", 4365.56, 322.68],
-    ["TopMetal2", 4365.56, 442.68],
-    ["TopMetal2", 4365.56, 562.68],
-    ["TopMetal2", 4365.56, 682.68],
-    ["TopMetal2", 4365.56, 802.68],
-    ["TopMetal2", 4365.56, 922.68],
-    ["TopMetal2", 4365.56, 1042.68],
-    ["TopMetal2", 4365.56, 1162.68],
-    ["TopMetal2", 4365.56, 1282.68],
-    ["TopMetal2", 4365.56, 1402.68],
-    ["TopMetal2", 4365.56, 1522.68],
-    ["TopMetal2", 4365.56, 1642.68],
-    ["TopMetal2", 4365.56, 1762.68],
-    ["TopMetal2", 4365.56, 1882.68],
-    ["TopMetal2", 4365.56, 2002.68],
-    ["TopMetal2", 4365.56, 2122.68],
+    ["TopMetal2", 4331.0, 82.68],
+    ["TopMetal2", 4331.0, 202.68],
+    ["TopMetal2", 4331.0, 322.68],
+    ["TopMetal2", 4331.0, 442.68],
+    ["TopMetal2", 4331.0, 562.68],
+    ["TopMetal2", 4331.0, 682.68],
+    ["TopMetal2", 4331.0, 802.68],
+    ["TopMetal2", 4331.0, 922.68],
+    ["TopMetal2", 4331.0, 1042.68],
+    ["TopMetal2", 4331.0, 1162.68],
+    ["TopMetal2", 4331.0, 1282.68],
+    ["TopMetal2", 4331.0, 1402.68],
+    ["TopMetal2", 4331.0, 1522.68],
+    ["TopMetal2", 4331.0, 1642.68],
+    ["TopMetal2", 4331.0, 1762.68],
+    ["TopMetal2", 4331.0, 1882.68],
+    ["TopMetal2", 4331.0, 2002.68],
+    ["TopMetal2", 4331.0, 2122.68],
 ]
 
 # --------------------------------------------------------------
