@@ -20,7 +20,8 @@ gave rows S1 to S5, its section on the first metal-only change, added for releas
 E1 to E5, and its section on area recovery of the slice on a new base, planned as release 2.0, gave
 rows A1 to A6. The breakdown and the trials that row A1 asks for found the target out of reach, and
 the plan's own rule (row A6) then kept release 1.3, so rows A2, A4 and A5 are covered by release
-1.3's runs and the trials alone.
+1.3's runs and the trials alone. The plan's section on a new base at 46% utilization of the final
+database, which replaced it as release 2.0, gave rows B1 to B5.
 
 The budgets that were recomputed and found within their limits are the row degrees of the base
 matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
@@ -280,3 +281,48 @@ and s04 are the whole sign-off runs recorded in runs/.
        stays.
      - run a01: the best of three attempts projects 1.1% less die, so the new base was not started
        and release 1.3 stays the signed-off release.
+   * - B1
+     - The measure took the macros and their halos off the core, but the floorplan check takes off
+       the macros' own area only and leaves antenna cells out. With 10 um halos taken off as well,
+       the routed attempt of run a01 reads 47.3% at release 1.3's die, and 46% would need a die
+       2.2% larger, past the die-area goal.
+     - high
+     - The measure is the floorplan check's as it stands: placed standard cells with spares, ties
+       and repair cells, without fill, decap, tap and antenna cells, over the core less the
+       macros' own area, with no halo.
+     - make slice-check-final on the release build's final DEF, and its failing case (make
+       floorplan-bands-fails), in run a02
+   * - B2
+     - The outline was to come from one routed trial on another outline, with resizing that the new
+       flow drops, at four threads. A new outline gives a new placement, tree and repair, and the
+       spread of 7,000 um2 from seed to seed exceeds half the band of one point.
+     - medium
+     - The outline is fixed only after the release netlist and flow, at a pinned seed and thread
+       count, were routed on it and read inside the band; otherwise it is derived and routed again.
+       The release build repeats that layout.
+     - the trial's and the release build's final areas, compared in run a02
+   * - B3
+     - CI checks the placed DEF. Without the placement repair the final area is about 3.2% above the
+       placed one, so an outline at 45.5% on the final database reads 44.1% at placement, and one
+       band of 45.5 to 46.5% would fail every landing.
+     - medium
+     - Two bands side by side with their reason: 45.5 to 46.5% on the final DEF, and a placement
+       band derived from the measured growth for CI.
+     - make slice-check in make ci (placement band), make slice-check-final in make signoff (final
+       band), and make floorplan-bands-fails, which shows each band failing
+   * - B4
+     - A survivor was to get a test in a new bench file, but an extra bench does not count at a
+       release, and the combiner's draw of run a01 counted the extra bench. The top's draw was not
+       run on the new combiner.
+     - medium
+     - The draw runs at both levels by the locked main bench alone before the combiner is kept. A
+       survivor is answered by a test that counts at a release, such as an assertion of the
+       combiner's invariant in the RTL, never by a change of the logic or the draw.
+     - the draws of both levels without extra benches, and the release runs (run a02)
+   * - B5
+     - The fallback called release 1.3 signed off while its final database fails the measure of the
+       new plan (48.7%), and the README's targets table showed only the placed 46.9%.
+     - medium
+     - The README's targets table lists release 1.3's final-database utilization as a missed target
+       beside the placed figure.
+     - the README's targets table, from the floorplan check on release 1.3's final DEF (run a01)
