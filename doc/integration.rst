@@ -333,21 +333,24 @@ sg13g2_tiehi        1      drives the two RESET_B pins
 ==================  =====  ==========================================================
 
 Every unused spare output is open. The spare flops' clock pins are sinks of the core clock tree on
-leaf nets, so a change that uses a spare flop adds no clock load and needs no new clock wire. The
+leaf nets, and at the top the flops of two clusters among the output unit's registers are sinks of
+the framer clock tree, so a change that uses a spare flop adds no clock load and needs no new clock
+wire. The
 cluster has no clock gate, and an enabled register is made with the spare MUX2, or with NAND-type
 gates, as a hold multiplexer. Unused spare flops are on no scan chain. A spare flop that a change
-uses is stitched into the nearest chain, which must stay within 1,000 flops, so the slice keeps
-6 x 745 flops and the top's chains hold 957 to 959 flops since release 1.3.
+uses is stitched into the nearest chain, which must stay within 1,000 flops. The slice's chains
+hold 666 or 667 flops and the top's 957 or 958 flops.
 
-The clusters stand on a regular grid, as given in the following table. The reach is the largest
-distance, in a straight line, from any standard-cell row position to the centre of a full cluster.
+The clusters stand on a regular grid that the flow derives from the core and the placed macros, as
+given in the following table. The reach is the largest distance, in a straight line, from any
+standard-cell row position to the centre of a full cluster (release 2.0, run a02).
 
 ================  ========  =====  ==============================================================  =========
 Level             Clusters  Cells  Areas                                                           Reach
 ================  ========  =====  ==============================================================  =========
-``nbldpc_slice``  36        684    pipeline area (5 x 5), south channel (5), beside the SRAMs (6)  140.6 um
-``nbldpc_top``    43        817    north band below the channel SRAMs (14 x 2), above them (7),    193.6 um
-                                   west and east of them (4 each)
+``nbldpc_slice``  36        684    pipeline area (5 x 5), south channel (5), beside the SRAMs (6)  139.9 um
+``nbldpc_top``    43        817    north band below the channel SRAMs (2 lines), above them and    188.4 um
+                                   west and east of them (1 line each), framer clock (2)
 ================  ========  =====  ==============================================================  =========
 
 The clusters are placed after global placement, before the clock tree, with fixed placement. No
@@ -361,46 +364,9 @@ included. It may only rewire spares and existing cells. A change inside a slice 
 timing views, so the top takes the changed slice by an ECO on the top's released database, with the
 top's base layers held as well, and never by a new synthesis or placement of the top.
 
-Release 1.3 is such a change of the top. It adds status bit 7, frame lost (Interface specification,
-section 4.3), on release 1.2's base layers. The patch was found by comparing the netlist of the
-changed RTL with the released one, and mapped onto two clusters beside the input unit and the
-sequencer, south of the channel-store SRAM row, as the following table gives. The status
-register's bit 7 was already a flop of the base, behind the status clock gate with its D pin on a
-tie-low cell, and it already fed the output unit across the SRAM row, so the change needs no new
-crossing of the row. The used flops are stitched into two chains ahead of
-``u_sequencer.decode_buffer`` and ``u_sequencer.items[53]``.
-
-==================  ==============================  ===========  ============================================
-Cluster             Register                        Reset        Other cells used
-==================  ==============================  ===========  ============================================
-``spare_18``        ``u_input.lost_pending``        core reset   AOI21, two NAND2 and OAI21 (next state)
-``spare_18``        ``u_input.frame_lost[0]``       none         MUX2 (hold multiplexer)
-``spare_04``        ``u_input.frame_lost[1]``       none         MUX2 (hold multiplexer)
-``spare_04``        ``u_sequencer.lost``            core reset   XOR2, NAND2, XNOR2 (buffer select),
-                                                                 NAND2, OAI21, AOI21 (hold multiplexer),
-                                                                 buf_4 (550 um to status bit 7)
-==================  ==============================  ===========  ============================================
-
-The change is made by one scripted stage on the base's final DEF (``make top-metal``). It checks the
-rebuilt base against the digests of release 1.2's final DEFs, applies the patch, holds every other
-net as fixed wiring while the router connects only the 43 touched nets on Metal1 to Metal3, and
-checks that every other cell, net, pin and via is unchanged. It moves no cell and adds no repair
-buffer, diode or fill. A comparison of the two GDS files lists the changed masks, which are given
-in the following table. Every base layer, and every mask from Via3 up, is unchanged.
-
-=======================  =========  =========
-Mask                     GDS layer  Changed
-=======================  =========  =========
-Metal1                   8/0        yes
-Via1                     19/0       yes
-Metal2                   10/0       yes
-Via2                     29/0       yes
-Metal3                   30/0       yes
-Via3 to TopMetal2        \-         no
-Base layers (10)         \-         no
-=======================  =========  =========
-
-The mask list is handed off with the top (``nbldpc_top.masks.tsv``).
+Release 1.3 made one such change of the top (status bit 7, frame lost) on release 1.2's base.
+Release 2.0 is a new base of both levels built from the RTL with that bit, so no spare is used in
+it, and the spare map of each level marks every spare ``free``.
 
 =================
 Known limitations
@@ -414,11 +380,11 @@ following ones concern the chip.
   frame number.
 * Where the router reaches clock pins it narrows clock trunks to minimum width and jogs on lower
   metal. A landing step after routing redraws these pieces at full width over via stacks and moves
-  a clock cell whose landing stays blocked; every trunk net of both levels meets the clock-layer
-  rule (run e01), and the step's first pass settles every trunk. A change of the layout can still
-  block a landing, and the flow then stops at its trunk check.
-* Hold at the fast corner inside the block is +0.056 ns in flat timing of the top with its slices
-  (run s27).
+  a clock cell whose landing stays blocked, or whose pin the router joined to a neighbour's below
+  the trunk layers; every trunk net of both levels meets the clock-layer rule (run a02). A change
+  of the layout can still block a landing, and the flow then stops at its trunk check.
+* Hold at the fast corner inside the block is +0.072 ns in flat timing of the top with its slices
+  (release 2.0, run a02).
 * The check node keeps the transform domain at 1/16 of a log2 step, so a check whose other three
   inputs are certain returns a metric of about 27 where an exact check node returns about 57.
   Decoding still converges in 2 to 5 iterations at 9.5 dB in the model.
@@ -457,7 +423,6 @@ Level             View                       Path
 ``nbldpc_top``    Constraints, func mode     ``build/nbldpc_top/handoff/nbldpc_top.func.sdc``
 ``nbldpc_top``    Constraints, shift mode    ``build/nbldpc_top/handoff/nbldpc_top.shift.sdc``
 ``nbldpc_top``    Spare map                  ``build/nbldpc_top/handoff/nbldpc_top.spares.tsv``
-``nbldpc_top``    Mask list                  ``build/nbldpc_top/handoff/nbldpc_top.masks.tsv``
 ================  =========================  ====================================================================
 
 The corners are the aged slow corner (``aged_slow_1p08V_125C``), the typical corner

@@ -562,12 +562,13 @@ width and spacing, on Metal4 and Metal5 at the top and on Metal3 and Metal4 in t
 Derived outlines
 ----------------
 
-The slice is sized for 46% standard-cell utilization, measured as placed standard-cell area over core
-area less macro area. With cell area A_cells, macro area A_macro and width W, the core area is
-``A_macro + A_cells / 0.46 = 1.4 W^2``. The figures in the following table are estimates. The cell
-area assumes 17,000 cells at an average of 24 um^2 (about 4,400 scan flops of 63.5 um^2 and 12,600
-other cells of about 10 um^2). The placed slice (run r12) has 568,613 um^2 of cells, and its outline
-follows from that figure, scaled by 1.06 for the buffers that placement and repair add.
+The slice is sized for 46% standard-cell utilization, measured on the final database as placed
+standard-cell area, spares, ties and repair cells included, over core area less macro area. With
+final cell area A_cells, macro area A_macro and width W, the core area is
+``A_macro + A_cells / 0.46 = 1.4 W^2``. The first rows of the following table are the plan's
+estimates, with 17,000 cells at an average of 24 um^2 (about 4,400 scan flops of 63.5 um^2 and
+12,600 other cells of about 10 um^2). Release 2.0's outline follows from the final area of a routed
+layout, and its own routed layout reads inside the band of 45.5 to 46.5% (run a02).
 
 =====================================  ==========================  ============
 Quantity                               Derivation                  Value
@@ -579,13 +580,15 @@ Core area, estimate                    A_macro + A_cells / 0.46    1,175,760 um^
 Slice width W, estimate                sqrt(core area / 1.4)       916 um
 Slice height, estimate                 1.4 W                       1,283 um
 Side gaps beside the macros            (W - 702.83) / 2            107 um each
-Placed slice outline (r12)             from the placed cell area   1,051.52 x 1,470.86 um
-Placed utilization (r12)               cells / (core - macros)     46.1%
+Final cell area of the derivation      routed trial 6 (a02)        558,470 um^2
+Slice outline (release 2.0)            A_cells / 0.46 + A_macro    1,042.88 x 1,459.52 um
+Final utilization (release 2.0)        cells / (core - macros)     45.98%
+Placed utilization (release 2.0)       cells / (core - macros)     44.85%
 =====================================  ==========================  ============
 
-Measured on the final database, with the clock tree, hold cells, repair buffers and spares, release
-1.3's slice holds 600,042 um^2 of cells, 48.7% of its core less macros (run a01). An outline sized
-for 46% on that database would be about 1,075 x 1,505 um.
+Release 1.3's slice was sized from its placed cell area, scaled by 1.06 for the buffers that
+placement and repair add, on an outline of 1,051.52 x 1,470.86 um. Its final database holds
+600,042 um^2 of cells, 48.7% of its core less macros (run a01).
 
 The top outline follows from the row of slices. With channels c and a margin e on the west, east and
 south edges, the top is ``4W + 3c + 2e`` wide and half as tall. The north band is then
@@ -599,9 +602,9 @@ Top width, estimate                    4W + 3c + 2e                3,856 um
 Top height, estimate                   width / 2                   1,928 um
 North band height, estimate            0.6 W + 1.5 c               625 um
 Channel-store row (LEF)                four 596.48 x 118.78 um     2,386 um wide
-Placed top outline                     from the placed slices      4,366.56 x 2,183.58 um
+Placed top outline (release 2.0)       from the placed slices      4,332.00 x 2,164.68 um
 Channels between slices, placed        blocked, empty              40 um
-North band height, placed                                          668.6 um
+North band height, placed              core top less slice top     661.0 um
 =====================================  ==========================  ============
 
 The north band then holds the top's own 15,000 cells at about 16% utilization, which leaves room for

@@ -176,4 +176,6 @@ to 1 (it is loaded at every frame start before a status word is sent).
   edit stage (a listed net allowed on Metal4) has run only in tests.
 
 The picture ``doc/images/metal_change_nbldpc_top.png`` (``make
-metal-picture``) shows the used spares and the new wiring.
+metal-picture``) shows the used spares and the new wiring. It and its
+generator stay at commit e96b504; release 2.0's new base left them out
+of main.

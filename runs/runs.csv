@@ -70,3 +70,14 @@ a01-3s1,nbldpc_slice,final database (area attempt 3 seed 1; outline by release 1
 a01-3s2,nbldpc_slice,clock tree (area attempt 3 seed 2),0.365,0.00,0.101,,,560506,,a01_area_breakdown.rst
 a01-3s3,nbldpc_slice,clock tree (area attempt 3 seed 3),0.410,0.00,0.101,,,561787,,a01_area_breakdown.rst
 s38,nbldpc_top,extra DRC rules on release 1.3's top GDS (862 rules; drc only),,,,,0,,,s34_release13.rst
+a02-t1,nbldpc_slice,final database (release 2.0 outline trial 1: 559200 um2 at 46%),0.388,0.00,0.086,,,567524,46.92,a02_new_base.rst
+a02-t2,nbldpc_slice,final database (trial 1 with inverters named for the tree; identical to trial 1),0.388,0.00,0.086,,,567524,46.92,a02_new_base.rst
+a02-t3,nbldpc_slice,final database (outline trial 3: release 1.3's outline),0.384,0.00,0.054,,,556852,45.16,a02_new_base.rst
+a02-t4,nbldpc_slice,final database (outline trial 4: from trial 3's area),0.432,0.00,0.090,,,563569,46.68,a02_new_base.rst
+a02-t5,nbldpc_slice,final database (outline trial 5: from trial 4's area),0.391,0.00,0.041,,,568914,46.55,a02_new_base.rst
+a02-t6,nbldpc_slice,route stopped by the trunk check (outline trial 6: mean of four trials; 1 trunk net 3.8 um off),0.337,0.00,0.110,,,558472,45.67,a02_new_base.rst
+a02-t7,nbldpc_slice,final database (outline trial 7: from trial 6's area; release outline),0.445,0.00,0.081,,,555753,45.98,a02_new_base.rst
+a02-top1,nbldpc_top,route stopped by the trunk check (2 trunk nets 2.2 um off at pins joined below the trunk layers),,,,,,,,a02_new_base.rst
+s39,nbldpc_slice,sign-off PASS (layouts of release 2.0; development build),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
+s40,nbldpc_top,sign-off FAIL on lvs levels and record only (the slice's run had been replaced by a partial one),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
+s40b,nbldpc_top,levels power ir PASS after s39 (195.3 mW; IR 0.582%),,,,,,,,a02_new_base.rst

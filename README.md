@@ -8,15 +8,35 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
+**Release 2.0** is being recorded on main. It is a new base of both levels whose slice is finished
+at 46% utilization of its core less macros on the final database (45.98%) on a die 1.6% smaller
+than release 1.3's, and the figures below come from its layouts, which the development build of
+commit da64457 made (runs a02-t7 and s39 to s40, record runs/a02_new_base.rst). Until its clean
+build is recorded, release 1.3 (commit e96b504) stays the signed-off release.
 
-**Release 2.0 is in progress on main.** Main is being changed for release 2.0, a new base of both levels whose slice is finished at 46% of its core less macros, measured on the final database, on a die no larger than release 1.3's. Until release 2.0 is recorded, release 1.3 (commit e96b504) stays the signed-off release, and the figures below are its own. The area study for the first form of release 2.0 (run a01, runs/a01_area_breakdown.rst) found release 1.3's final database at 48.7% of its core less macros and a die target of 5% less out of reach: its best attempt reaches about 559,000 um2 of cells, a die about 1.1% smaller, so the 5% target stays listed as missed with that figure.
+**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
 **Release 1.1** is commit 8f49ff4 (runs s19 to s22, record runs/s19_release11.rst), with the layouts of commit 855be59 (s15 to s18, record runs/s15_release11.rst).
 
 **Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
+
+Between releases 1.3 and 2.0 (run a02): the slice's combiner keeps a total and the edges' own
+vectors (470 flops fewer, same function; the change request for release 2.0 is the reason that the
+frozen RTL changed), the slice is synthesized for area, the repair of timing-driven placement is not
+kept, and the placement seed and thread count are pinned. The slice's outline is derived from the
+final area of a routed layout and read again on its own routed layout (seven trials); the
+floorplan check reads 45.98% on the final DEF and 44.85% at placement. The slice's layout, sign-off
+and hand-off constraints all bound the shift-mode core reset by the 4.95 ns that the top leaves it.
+The top is built from the RTL with status bit 7, so the metal-only path of release 1.3 left the
+build, and it is sized again over the new row. Its spare clusters follow the placed slices and SRAMs,
+with two clusters on the framer clock among the output unit's registers. The clock landing step now
+moves a load cell whose pin the router joined to a neighbour's below the trunk layers. The slice die
+fell from 1,546,640 to 1,522,104 um2 (1.6%) and the top die from 9,534,733 to 9,377,394 um2 (1.7%). Setup slack
+moved from +0.286 to +0.428 ns in the slice and from +0.130 to +0.181 ns at the top, fast-corner
+hold from +0.100 to +0.075 ns in the slice (unchanged at +0.094 ns at the top), flat hold from +0.056 to +0.072 ns,
+and power from 39.2 to 37.6 mW in the slice and from 201.9 to 195.3 mW at the top.
 
 Between releases 1.2 and 1.3 (run e03): status bit 7 is 1 in the status word of the first frame after a configuration packet discarded a partly received frame. The top's base is still built from release 1.2's RTL (base/release12) and checked against the digests of release 1.2's final DEFs, and one scripted stage rewires 17 spare cells of two clusters (4 flops, 4 NAND2, 2 AOI21, 2 OAI21, 2 MUX2, XOR2, XNOR2 and a drive-4 buffer) and the base's status register bit, routing only the 43 touched nets (70 um of Metal1, 2,024 um of Metal2, 1,652 um of Metal3). The masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer and every mask from Via3 up is unchanged, and sign-off's frozen check holds them. The four used spare flops join two chains (957 to 959 flops). Setup slack of the top moved from +0.132 to +0.130 ns and slow-corner hold from +0.261 to +0.259 ns; fast-corner hold (+0.094 ns), IR drop, power and the clock-layer report are unchanged. The slice's sign-off now bounds its share of the shift-mode core reset by the 4.95 ns that the top leaves it, which its layout meets with +0.193 ns.
 
@@ -26,100 +46,85 @@ Between releases 1.0 and 1.1 (run c03): clock cells whose landing was blocked ar
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
-The used spares and the new wiring of release 1.3 are drawn in doc/images/metal_change_nbldpc_top.png.
-
 The specification is doc/spec.rst, the ports and protocols are in doc/interface.rst, the review
 of the plan is doc/design_review.rst, and the datasheet for chip integration is
 doc/integration.rst. The RTL is frozen: an RTL change needs a reason from a report, a review, a
-failing test or a change request, and it reaches the top by a metal-only change on the base layers
-of release 1.2 (doc/integration.rst, section 12).
+failing test or a change request. A change to a released base is made by a metal-only change on
+its spare cells, as release 1.3 was (integration datasheet, section on spare cells and metal-only
+changes), and release 2.0 is a new base.
 
 ## Targets and results
 
-The table gives each target with the figure measured at each level. Every figure comes from the release build of commit e96b504: the whole sign-off runs s34 (slice) and s35 (top) of `make signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the same `make signoff` ran on those layouts. The runs are recorded in runs/ (records s34_release13 and e03).
+The table gives each target with the figure measured at each level. Every figure comes from the
+layouts of release 2.0 (commit da64457): the whole sign-off runs s39 (slice) and s40 (top) of the
+development build, and, in the rows marked "own", the project's own checks that `make signoff` ran
+on those layouts. The runs are recorded in runs/ (record a02_new_base).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup slack, aged slow corner, func | >= 0 ns | +0.286 ns | +0.130 ns | sign-off |
-| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +0.193 ns (4.95 ns share) | +1.258 ns | sign-off |
-| Hold slack, slow / fast corner | >= 0 ns | +0.268 / +0.100 ns | +0.259 / +0.094 ns | sign-off |
-| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.131 ns, hold +0.056 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
-| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.160 ns from the mean (aged slow corner) | own, clock-skew |
-| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.274 ns | 0.385 ns | own, clock-slew |
-| Clock nets above the leaves on their layers at double width | no exception | met: 253 of 253 nets (0.0 um narrow, 0.0 um off the layers) | met: 527 of 527 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
-| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.044% | 0.583% | sign-off; own ir-sum: 0.625% summed |
+| Setup slack, aged slow corner, func | >= 0 ns | +0.428 ns | +0.181 ns | sign-off |
+| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +2.091 ns (4.95 ns share) | +1.229 ns | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.200 / +0.075 ns | +0.207 / +0.094 ns | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.180 ns, hold +0.072 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
+| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.202 ns from the mean (aged slow corner) | own, clock-skew |
+| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.249 ns | 0.374 ns | own, clock-slew |
+| Clock nets above the leaves on their layers at double width | no exception | met: 197 of 197 nets (0.0 um narrow, 0.0 um off the layers) | met: 522 of 522 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
+| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.055% | 0.582% | sign-off; own ir-sum |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
-| Utilization, placed cells over core less macros | 46% | 46.9% placed, spares included; **missed** on the final database: 48.7% (600,042 um2 in 1,233,079 um2), because the outline was sized from the synthesized area and the tree, hold cells, ties and repair came after it | n/a | own, floorplan (final DEF, run a01) |
-| Aspect ratio | 1.40 slice, 2.00 top | 1.399 | 2.000 | sign-off |
-| Outline | goal | 1,051.52 x 1,470.86 um | 4,366.56 x 2,183.58 um | sign-off |
-| Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 31,102 | 21,153 own (changed RTL) | sign-off |
-| Cells, placed (estimate about 83,000 in all) | | 37,519 | 33,185 own; 183,261 in all | sign-off |
-| Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 745 | 4 x 957, 2 x 959 | own, scan simulation |
+| Utilization, placed cells over core less macros, final database | 45.5 to 46.5% | 45.98% (555,753 um2 in 1,208,742 um2) | n/a | own, floorplan (final DEF) |
+| Utilization at placement | 44.4 to 45.4% (final band less the measured growth of 2.5%) | 44.85% | n/a | own, floorplan (placed DEF, CI) |
+| Aspect ratio | 1.39 to 1.41 slice, 2.00 top | 1.400 | 2.001 | sign-off |
+| Die area | at most 1,546,640 um2 slice (release 1.3) | 1,042.88 x 1,459.52 um (1,522,104 um2, 1.6% less) | 4,332.00 x 2,164.68 um (9,377,394 um2, 1.7% less) | sign-off |
+| Cells, synthesized (plan / ceiling) | 17,000 / 34,000 slice, 15,000 / 30,000 top | 30,011 | 21,190 | sign-off |
+| Cells, placed (estimate about 83,000 in all) | | 35,255 | 33,622 own; 174,642 in all | sign-off |
+| Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 666 or 667 | 6 x 957 or 958 | own, scan simulation |
 | Sustained rate at ten iterations | >= 30 Mb/s | n/a | 44.9 Mb/s (3,100 cycles a frame) | bench run test=workload |
-| Spare cells | about 1 to 2% of placed cells, every row position within 150 um (slice) or 200 um (top) of a cluster | 36 clusters, 684 cells (1.8%), farthest 140.6 um | 43 clusters, 817 cells (2.5%), 17 used, farthest 193.6 um | own, spares |
-| Metal-only change of the top | base layers and masks from Via3 up unchanged | n/a | Metal1, Via1, Metal2, Via2, Metal3 changed; 0 cells added, removed, moved or resized; 43 nets rerouted | sign-off frozen; own, masks |
-| Power on the workload | | 39.2 mW | 201.9 mW (161.0 mW of it in the SRAMs) | sign-off |
+| Spare cells | about 1 to 2% of placed cells, every row position within 150 um (slice) or 200 um (top) of a cluster | 36 clusters, 684 cells (1.9%), farthest 139.9 um | 43 clusters, 817 cells (2.4%), 2 clusters on the framer clock, none used, farthest 188.4 um | own, spares |
+| Power on the workload | | 37.6 mW | 195.3 mW (154.8 mW of it in the macros, slices included) | sign-off |
 
 The placed count is sign-off's count of placed standard cells without fill, decap, tap cells and
 macros, so it includes the clock tree, repair buffers, tie cells and spare cells; the top's own
-33,185 and four slices of 37,519 make 183,261, 2.2 times the estimate. The slice is larger than the plan's estimate at the planned 16 lanes. The decoder
-specification gives the breakdown (section 1) and why the lane count stays.
+33,622 and four slices of 35,255 make 174,642, 2.1 times the estimate. The slice is larger than
+the plan's estimate at the planned 16 lanes. The decoder specification gives the breakdown
+(section 1) and why the lane count stays. Release 1.3's slice read 46.9% at placement and 48.7% on
+its final database, which missed the 46% of the floorplan targets (run a01).
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s34, s35; with --release s36, s37), the top's frozen check against release 1.2 included |
-| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 253 of 253 slice nets and 527 of 527 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width (run e01; the changed top's 527 of 527 in run s35) |
+| 1. Clean sign-off at both levels, aged library and tightened limits | slice: SIGNOFF PASS (s39). Top: every check passed in s40 but lvs, levels and record, which read the slice's run of the same build while a partial run had replaced it; levels, power and ir passed when run again after s39 (s40b). The clean build of release 2.0 is to settle both levels. |
+| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 197 of 197 slice nets and 522 of 522 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-Both levels end SIGNOFF PASS in the release build of release 1.3, the top's frozen check against
-release 1.2's database included, and the own checks pass: the base check of both levels' rebuilt
-final DEFs against release 1.2's digests, flat timing of the top with its slices in both modes at
-three corners, with every routed driver and every one of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary,
-the clock-layer reports of both levels, clock slew, floorplan targets, the spare checks of both
-levels with the used list, the mask list, scan shift of all 30 chains on the final netlists and the
-four-state reset check, with the bad-input tests of the flat timing, annotation, skew, IR,
-clock-layer, spare, used-spare, base and mask-list checks. signoff/pending is empty.
-
-The decks that no release run holds were run on release 1.2's GDS: the kit's extra DRC rules
-(`make decks-extra`) and a stricter antenna deck (`make antenna-strict`), with the results in
-runs/s26_release12.rst. On release 1.3's top GDS, the strict antenna deck finds no ratio of 200 or
-more (highest 199.4, as in release 1.2), and the extra DRC rules, run alone after the release, pass
-862 rules with no marker in 121 min (run s38, record s34_release13).
+The slice's layout of release 2.0 ends SIGNOFF PASS (s39), and the top's passes every check of s40
+but the three that read the slice's run (see exit criterion 1). The own checks pass: flat timing of the
+top with its slices in both modes at three corners, with every routed driver and every one of the
+948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
+clock-layer reports of both levels, clock slew, the floorplan targets on the placed and the final
+DEFs of both levels (the slice's utilization in its placement band and in its final band), the
+spare checks of both levels, scan shift of all 30 chains on the final netlists and the four-state
+reset check, each with its bad-input test. signoff/pending is empty.
 
 What stays thin or open:
 
-- Release 1.3's slice was sized from its synthesized area at placement, and its final database
-  stands at 48.7% of the core less macros, a missed target of the floorplan. Release 2.0 sizes the
-  outline from the routed final database. The 5% die target of the area recovery stays missed
-  (run a01): the best attempt projects a die 1.1% smaller.
-
-- The spares at the top are 2.5% of its own placed cells, above the plan's 1 to 2%, because the
-  north band needs three lines of clusters to bring every row position within 200 um. All spare
-  flops hang on the core clock; the framer domain has none.
-- Release 1.3's metal-only change is the only one made so far, and it stayed south of the
-  channel-store SRAM row, so no change has yet crossed the row on Metal4. The worst data slew of the
-  top is now on the patch: 0.900 ns at spare_18_aoi0/A2 (limit 1.0 ns), where a NOR4 of the base
-  drives 140 um of new wire. The edit stage reads the base from its DEF, so the changed database
-  carries no dont_touch marks.
-- The slice's hand-off shift SDC still bounds rst_core_n by the whole core period; only sign-off
-  reads the 4.95 ns share, because a change of the slice's own SDC would rebuild its layout. It is
-  listed for the next base release.
-- The top's default mutant draw puts no mutant on the frame-lost logic, so `make mutants` adds a
-  seeded draw (seed 28) that puts two there, both caught. Four mutants of the new logic made by
-  hand survive as equivalent (record e03).
-- The landing step does not judge the clock latency that a move adds. In release 1.1 such moves
-  cost the slice 0.113 ns of setup (run e02); in release 1.2 they cost nothing measurable, but a
-  later layout can lose slack that way again. The route closure step repairs only below 0.05 ns
-  and reads up to 0.02 ns more slack than sign-off.
-- The top's setup slack (+0.130 ns) follows its placement, which changes whenever the slice's
-  timing view changes. A metal-only change keeps the placement, so a slice change now reaches the
-  top by an ECO on its base instead.
-- The landing step counts one jog shape in the slice and two at the top that it does not rewrite
-  ("left" in its log); the clock-layer report finds no failing net at either level.
+- The 5% die target of the area recovery for release 2.0 stays missed (run a01). Release 2.0's
+  slice die is 1.6% smaller than release 1.3's, at 46% of the final database.
+- The slice's final area moves by up to 12,000 um2 (one point of utilization) from one outline to
+  the next with the clock tree that the tree builder chooses (run a02), so any change of the
+  netlist or the flow can move the final utilization out of its band, and the outline must then be
+  derived and routed again.
+- The spares at the top are 2.4% of its own placed cells, above the plan's 1 to 2%, because the
+  north band needs three lines of clusters to bring every row position within 200 um.
+- No metal-only change has yet been made on this base.
+- The landing step does not judge the clock latency that a move adds. The route closure step
+  repairs only below 0.05 ns and reads up to 0.02 ns more slack than sign-off.
+- The top's setup slack follows its placement, which changes whenever the slice's timing view
+  changes, so a slice change reaches the top by an ECO on its base.
+- The landing step counts jog shapes that it does not rewrite ("left" in its log); the clock-layer
+  report finds no failing net at either level.
 
 ## Building and testing
 
@@ -129,13 +134,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels, synthesis and the slice's layout through placement with its floorplan and
-early sign-off checks, the equivalence proof of the placed slice against the RTL, the four-state
-reset check with its failing case, the top's early sign-off on its synthesized netlist, the
-failing case of the integration figure generator, the failing case of the top's floorplan check (a
-floorplan drawn for the slice stand-in), and the rebuild of both levels' final DEFs with their
-check against release 1.2's digests and its failing case. The top's mutants run twice, with
-the default draw and with a seeded one that reaches the frame-lost logic.
+checks on both levels, synthesis and the slice's layout through placement with its floorplan
+check (the placement band of utilization) and early sign-off checks, the failing case of the
+floorplan check, the equivalence proof of the placed slice against the RTL, the four-state reset
+check with its failing case, the top's early sign-off on its synthesized netlist, the failing case
+of the integration figure generator and the failing case of the top's floorplan check (a floorplan
+drawn for the slice stand-in). The top's mutants run twice, with the default draw and with a
+seeded one that reaches the frame-lost logic.
 
 The decoder bench has twelve runs, and the slice also has a bench of its own (runs ports and
 busy_window) that checks its port timing and its reset hold. test=workload is the sustained-workload
@@ -145,13 +150,16 @@ the activity for the power figures. The mutants that survive the benches are ans
 
 `make signoff` rebuilds every level to GDS, with the clock landing step after routing (which moves
 clock cells whose landing is blocked and then repairs setup and hold on the routed layout) and the
-top's ECO stage, checks the rebuilt base against the digests of release 1.2's final DEFs (`make
-base-check`), makes the top's metal-only change on it (`make top-metal`, the patch in
-eco/frame_lost/patch.tcl), runs the whole sign-off of both levels and then the project's own checks (flat timing,
-IR drop across the levels, clock skew across the boundary, clock layers and clock slew, floorplan
-targets, the spare checks, the mask list of the changed top against the base, scan shift simulation
-of the final netlists, the four-state check and a comparison of this table with the runs). `make handoff` writes the hand-off views below and reads
-each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+top's ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat
+timing, IR drop across the levels, clock skew across the boundary, clock layers and clock slew,
+floorplan targets on the placed and the final DEFs of both levels, the spare checks, scan shift
+simulation of the final netlists, the four-state check and a comparison of this table with the
+runs), each with its failing case. `make handoff` writes the hand-off views below and reads each
+one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+
+Release 1.3 and earlier are built from their own commits (`git checkout e96b504`, then `make
+signoff` and `make handoff` in an empty build folder), since their top was a metal-only change on
+release 1.2's base and main no longer holds that path.
 
 `make slice-area` writes the slice's standard-cell area by kind and by unit at synthesis, placement
 and the final database into build/nbldpc_slice/area/ (run a01).
@@ -194,8 +202,7 @@ standing for nbldpc_slice or nbldpc_top.
 | LEVEL.pg.v | final netlist with supply pins | layout tool |
 | LEVEL.spef | parasitics extracted from the final database | timing tool |
 | LEVEL.func.sdc, LEVEL.shift.sdc | stand-alone constraints of each mode | timing tool |
-| LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um, orientation and use of every spare cell | layout tool, against LEVEL.v and the used list |
-| nbldpc_top.masks.tsv | mask list of the top's metal-only change: each GDS layer, base or metal, changed or not | GDS comparison with release 1.2's top |
+| LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um, orientation and use of every spare cell | layout tool, against LEVEL.v and the used list (empty on a new base) |
 
 The SDCs source no file. Their port budgets are numbers against the register clock pin at the
 block's own mean clock arrival, and they set no driving cell (the block was closed with
@@ -212,8 +219,6 @@ chains and known limitations that the chip needs.
 | tb/ | testbenches |
 | model/ | reference model, code-table generator, test-case generator |
 | tests/cases/ | generated test inputs and the bad inputs of the project's own checks |
-| base/ | release 1.2's copies of the RTL files that later metal-only changes touched, and its final DEF digests |
-| eco/ | the patches of metal-only changes |
 | constraints/ | SDC by level and mode |
 | grade/ | the grade script (aged library, clock routing rule) |
 | flow/ | layout settings and hooks of both levels |
