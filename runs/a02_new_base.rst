@@ -183,3 +183,20 @@ Frame cycles (rate)                            3,100                 3,100      
 The figures marked n/a were not reported for that release. The top's
 tree levels are those of the core and framer clocks, and its hold
 cells are counted by instance name.
+
+6. Release build
+================
+
+Release 2.0 is commit 6c37a9f, built from a clean clone with an empty
+build folder. ``make signoff`` passed 32 of 32 steps in 46.8 min, with
+SIGNOFF PASS at the slice (s41) and the top (s42), and every own check
+and its failing case passing. ``make handoff`` read back 69 of 69 items
+at each level (29 s). The release runs of the sign-off command are s43
+(slice) and s44 (top).
+
+The release build repeats the layouts of the development build: the
+final DEFs of both levels are byte for byte those of trial 7 and of the
+development top, and KLayout's layout comparison finds both final GDS
+files identical in content (their headers differ only in the date).
+The trial's and the release build's final areas are therefore the same,
+555,753 um2 of cells in 1,208,742 um2 of core less macros (45.98%).

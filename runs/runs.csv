@@ -81,3 +81,7 @@ a02-top1,nbldpc_top,route stopped by the trunk check (2 trunk nets 2.2 um off at
 s39,nbldpc_slice,sign-off PASS (layouts of release 2.0; development build),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
 s40,nbldpc_top,sign-off FAIL on lvs levels and record only (the slice's run had been replaced by a partial one),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
 s40b,nbldpc_top,levels power ir PASS after s39 (195.3 mW; IR 0.582%),,,,,,,,a02_new_base.rst
+s41,nbldpc_slice,sign-off PASS (release 2.0 build of 6c37a9f),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
+s42,nbldpc_top,sign-off PASS (release 2.0 build of 6c37a9f),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
+s43,nbldpc_slice,sign-off PASS (--release on the release 2.0 build),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
+s44,nbldpc_top,sign-off PASS (--release on the release 2.0 build),0.181,0.00,0.094,,0,635751,,a02_new_base.rst

@@ -4,8 +4,8 @@
 
 .PHONY: integration-figures integration-figures-fails
 
-SLICE_RUN ?= s34
-TOP_RUN   ?= s35
+SLICE_RUN ?= s41
+TOP_RUN   ?= s42
 
 INTEGRATION_FIGURES := doc/integration_figures.rst
 INTEGRATION_DEV     := build/integration_dev

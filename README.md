@@ -8,11 +8,15 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
-**Release 2.0** is being recorded on main. It is a new base of both levels whose slice is finished
-at 46% utilization of its core less macros on the final database (45.98%) on a die 1.6% smaller
-than release 1.3's, and the figures below come from its layouts, which the development build of
-commit da64457 made (runs a02-t7 and s39 to s40, record runs/a02_new_base.rst). Until its clean
-build is recorded, release 1.3 (commit e96b504) stays the signed-off release.
+**Release 2.0** is commit 6c37a9f, built from a clean checkout with an empty build folder by `make
+signoff` (32 of 32 steps, 46.8 min) and `make handoff` (69 of 69 read-back items at each level),
+with SIGNOFF PASS at both levels in the whole runs s41 and s42 and the release runs s43 and s44,
+and every own check passing with its failing case (record runs/a02_new_base.rst). It is a new base
+of both levels whose slice is finished at 45.98% utilization of its core less macros on the final
+database, inside the band of 45.5 to 46.5%, on a die 1.6% smaller than release 1.3's. It meets the
+three exit criteria and is signed off. Its layouts repeat, byte for byte in the final DEFs, those
+of the development build (outline trial 7 and runs s39 and s40). The commits after 6c37a9f change
+no layout: they add run records, documents and the integration figures.
 
 **Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
@@ -56,9 +60,9 @@ changes), and release 2.0 is a new base.
 ## Targets and results
 
 The table gives each target with the figure measured at each level. Every figure comes from the
-layouts of release 2.0 (commit da64457): the whole sign-off runs s39 (slice) and s40 (top) of the
-development build, and, in the rows marked "own", the project's own checks that `make signoff` ran
-on those layouts. The runs are recorded in runs/ (record a02_new_base).
+release build of commit 6c37a9f: the whole sign-off runs s41 (slice) and s42 (top) of `make
+signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the
+same `make signoff` ran on those layouts. The runs are recorded in runs/ (record a02_new_base).
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -93,20 +97,24 @@ its final database, which missed the 46% of the floorplan targets (run a01).
 
 | Criterion | State |
 |---|---|
-| 1. Clean sign-off at both levels, aged library and tightened limits | slice: SIGNOFF PASS (s39). Top: every check passed in s40 but lvs, levels and record, which read the slice's run of the same build while a partial run had replaced it; levels, power and ir passed when run again after s39 (s40b). The clean build of release 2.0 is to settle both levels. |
+| 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s41, s42; with --release s43, s44) |
 | 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 197 of 197 slice nets and 522 of 522 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
 
-The slice's layout of release 2.0 ends SIGNOFF PASS (s39), and the top's passes every check of s40
-but the three that read the slice's run (see exit criterion 1). The own checks pass: flat timing of the
-top with its slices in both modes at three corners, with every routed driver and every one of the
-948 boundary nets annotated, IR drop summed over the levels, clock skew across the boundary, the
-clock-layer reports of both levels, clock slew, the floorplan targets on the placed and the final
-DEFs of both levels (the slice's utilization in its placement band and in its final band), the
-spare checks of both levels, scan shift of all 30 chains on the final netlists and the four-state
-reset check, each with its bad-input test. signoff/pending is empty.
+Both levels end SIGNOFF PASS in the release build of release 2.0, and the own checks pass: flat
+timing of the top with its slices in both modes at three corners, with every routed driver and
+every one of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the
+boundary, the clock-layer reports of both levels, clock slew, the floorplan targets on the placed
+and the final DEFs of both levels (the slice's utilization in its placement band and in its final
+band), the spare checks of both levels, scan shift of all 30 chains on the final netlists and the
+four-state reset check, each with its bad-input test. signoff/pending is empty.
+
+The strict antenna deck (`make antenna-strict`) finds no ratio of 200 or more on release 2.0's
+slice GDS (highest 198.1), and the kit's extra DRC rules ran in the slice's whole run s41 (862
+rules, no marker). On the top's GDS both decks run alone after the release runs, since the extra
+rules need about 30 GB and two hours; their results are not yet recorded at this commit.
 
 What stays thin or open:
 
