@@ -163,13 +163,15 @@ Flops (registers)                              4,470                 4,000      
 Clock-tree buffers, levels                     868, 11               751, 9                1,139, 13 and 2       1,128, 14 and 3
 Hold cells                                     426                   204                   825                   997
 Tie cells, spares left out                     1,444                 1,368                 1,483                 1,458
-Setup, func, slow / typ / fast (ns)            +0.286 / n/a / n/a    +0.428 / +1.999 /     +0.130 / n/a / n/a    +0.181 / +2.763 /
-                                                                     +2.558                                      +3.132
-Recovery of the shift-mode reset (ns)          +0.193                +2.091                +1.258                +1.229
-Hold, slow / typ / fast (ns)                   +0.268 / n/a / +0.100 +0.200 / +0.165 /     +0.259 / n/a / +0.094 +0.207 / +0.151 /
-                                                                     +0.075                                      +0.094
+Setup, func, slow / typ / fast (ns)            +0.286 / +1.740 /     +0.428 / +1.999 /     +0.130 / +2.759 /     +0.181 / +2.763 /
+                                               +2.246                +2.558                +3.122                +3.132
+Setup and recovery, shift, slow / typ / fast   +0.193 / +2.264 /     +2.091 / +3.311 /     +1.258 / +3.902 /     +1.229 / +3.920 /
+(ns)                                           +3.236                +3.891                +5.106                +5.165
+Hold, both modes, slow / typ / fast (ns)       +0.268 / +0.190 /     +0.200 / +0.165 /     +0.259 / +0.186 /     +0.207 / +0.151 /
+                                               +0.100                +0.075                +0.094                +0.094
 Flat timing, setup / hold (ns)                 n/a                   n/a                   +0.131 / +0.056       +0.180 / +0.072
 Clock skew across the boundary (ns)            n/a                   n/a                   0.160                 0.202
+Data slew, worst against its limit (ns)        0.765 of 1.0          0.282 of 0.595        0.900 of 1.0          0.873 of 1.0
 Clock pin slew, slow corner (ns)               0.274                 0.249                 0.385                 0.374
 Clock-layer report (nets on the rule)          253 of 253            197 of 197            527 of 527            522 of 522
 Static IR drop                                 0.044%                0.055%                0.583%                0.582%
@@ -180,9 +182,41 @@ Spares (clusters / cells / reach)              36 / 684 / 140.6 um   36 / 684 / 
 Frame cycles (rate)                            3,100                 3,100                 3,100 (44.9 Mb/s)     3,100 (44.9 Mb/s)
 =============================================  ====================  ====================  ====================  ====================
 
-The figures marked n/a were not reported for that release. The top's
-tree levels are those of the core and framer clocks, and its hold
-cells are counted by instance name.
+The figures marked n/a do not apply to that level. The top's tree
+levels are those of the core and framer clocks, and its hold cells are
+counted by instance name. The worst data slew is the pin nearest its
+own limit (an SRAM address pin has a limit of 0.595 ns). The release
+build's runs s41 and s42 give the same sign-off figures as s39 and
+s40b, from the same layouts.
+
+The standard-cell area of the final databases by kind, from ``make
+slice-area`` (``scripts/area_breakdown.py``) for the slice and the same
+script on the top's final DEF, is given in the following table as
+cells / um2. The top's logic leaves out its four slices. Release 1.3's
+placement repair (rebuffer and split cells kept from timing-driven
+placement) has no counterpart in release 2.0, whose repair after
+placement and after the tree is split into setup and electrical repair.
+
+====================  ==================  ==================  ==================  ==================
+Kind                  Slice 1.3           Slice 2.0           Top 1.3             Top 2.0
+====================  ==================  ==================  ==================  ==================
+Scan flops            4,470 / 284,571     4,000 / 254,998     5,742 / 365,562     5,746 / 366,015
+Logic                 25,813 / 248,390    25,512 / 247,548    14,050 / 134,728    14,068 / 135,311
+Placement repair      3,284 / 23,997      n/a                 n/a                 n/a
+Setup repair          n/a                 716 / 5,008         7,167 / 60,420      7,160 / 59,630
+Electrical repair     210 / 1,941         1,654 / 13,815      555 / 5,697         847 / 7,778
+Clock tree            868 / 13,659        751 / 8,715         1,139 / 18,609      1,128 / 17,946
+Hold cells            426 / 4,493         204 / 3,061         825 / 10,756        997 / 11,320
+Tie cells             1,444 / 10,480      1,368 / 9,928       1,483 / 10,763      1,458 / 10,582
+Spares                684 / 10,190        684 / 10,190        817 / 12,171        817 / 12,171
+Port buffers          181 / 1,335         215 / 1,597         169 / 1,310         165 / 1,335
+Clock gates           32 / 987            29 / 895            273 / 8,421         273 / 8,421
+Antenna cells         107 / 582           122 / 664           965 / 5,253         963 / 5,242
+Total                 37,519 / 600,625    35,255 / 556,417    33,185 / 633,688    33,622 / 635,751
+====================  ==================  ==================  ==================  ==================
+
+Release 2.0's top holds the four registers of status bit 7 among its
+own scan flops, where release 1.3 held them in used spare flops.
 
 6. Release build
 ================

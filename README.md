@@ -18,7 +18,7 @@ three exit criteria and is signed off. Its layouts repeat, byte for byte in the 
 of the development build (outline trial 7 and runs s39 and s40). The commits after 6c37a9f change
 no layout: they add run records, documents and the integration figures.
 
-**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv holds. The commits after e96b504 change no layout: they add documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
+**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv held at that commit. The commits after e96b504 and before release 2.0 changed no layout: they added documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
 **Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
@@ -42,7 +42,7 @@ moved from +0.286 to +0.428 ns in the slice and from +0.130 to +0.181 ns at the 
 hold from +0.100 to +0.075 ns in the slice (unchanged at +0.094 ns at the top), flat hold from +0.056 to +0.072 ns,
 and power from 39.2 to 37.6 mW in the slice and from 201.9 to 195.3 mW at the top.
 
-Between releases 1.2 and 1.3 (run e03): status bit 7 is 1 in the status word of the first frame after a configuration packet discarded a partly received frame. The top's base is still built from release 1.2's RTL (base/release12) and checked against the digests of release 1.2's final DEFs, and one scripted stage rewires 17 spare cells of two clusters (4 flops, 4 NAND2, 2 AOI21, 2 OAI21, 2 MUX2, XOR2, XNOR2 and a drive-4 buffer) and the base's status register bit, routing only the 43 touched nets (70 um of Metal1, 2,024 um of Metal2, 1,652 um of Metal3). The masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer and every mask from Via3 up is unchanged, and sign-off's frozen check holds them. The four used spare flops join two chains (957 to 959 flops). Setup slack of the top moved from +0.132 to +0.130 ns and slow-corner hold from +0.261 to +0.259 ns; fast-corner hold (+0.094 ns), IR drop, power and the clock-layer report are unchanged. The slice's sign-off now bounds its share of the shift-mode core reset by the 4.95 ns that the top leaves it, which its layout meets with +0.193 ns.
+Between releases 1.2 and 1.3 (run e03): status bit 7 is 1 in the status word of the first frame after a configuration packet discarded a partly received frame. The top's base was built from release 1.2's RTL (base/release12 at that commit) and checked against the digests of release 1.2's final DEFs, and one scripted stage rewires 17 spare cells of two clusters (4 flops, 4 NAND2, 2 AOI21, 2 OAI21, 2 MUX2, XOR2, XNOR2 and a drive-4 buffer) and the base's status register bit, routing only the 43 touched nets (70 um of Metal1, 2,024 um of Metal2, 1,652 um of Metal3). The masks Metal1, Via1, Metal2, Via2 and Metal3 change; every base layer and every mask from Via3 up is unchanged, and sign-off's frozen check holds them. The four used spare flops join two chains (957 to 959 flops). Setup slack of the top moved from +0.132 to +0.130 ns and slow-corner hold from +0.261 to +0.259 ns; fast-corner hold (+0.094 ns), IR drop, power and the clock-layer report are unchanged. The slice's sign-off now bounds its share of the shift-mode core reset by the 4.95 ns that the top leaves it, which its layout meets with +0.193 ns.
 
 Between releases 1.1 and 1.2 (runs e01 and e02): both levels carry spare cells in their base layers, in clusters of 19 (two scan flops on the core clock tree, NAND2, NOR2, inverters, XOR2, XNOR2, MUX2, AOI21, OAI21, a drive-4 buffer and tie cells) on a regular grid: 36 clusters, 684 cells and 10,190 um2 in the slice, where the placed utilization rose from 46.1% to 46.9%, and 43 clusters, 817 cells and 12,171 um2 in the top's north band. Every row position lies within 140.6 um (slice) and 193.6 um (top) of a cluster. The landing step routes a trunk fault against a macro again around a temporary obstruction, and its first pass now settles every trunk at both levels. The top's layout constraints bound its share of the shift-mode core reset into the slices. Setup slack moved from +0.159 to +0.286 ns in the slice and from +0.144 to +0.132 ns at the top, fast-corner hold from +0.096 to +0.100 ns and from +0.101 to +0.094 ns, flat hold from +0.076 to +0.056 ns, and power from 38.9 to 39.2 mW and from 199.5 to 201.9 mW.
 
