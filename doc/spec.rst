@@ -516,9 +516,9 @@ Scan and clock gating
 Scan is full, with six chains per slice and six at the top, none longer than 1,000 flops. Chains are
 balanced and stitched by location. A chain that changes clock domain does so through a lockup latch.
 Top chains 0 to 5 are the top's own, and chains 6p to 6p+5 are those of ``u_slice(p-1)`` for p = 1
-to 4. In the RTL the slice ties ``scan_out`` to 0, and the chains are inserted by the flow. A slice
-holds 4,470 flops (745 a chain) and the top 5,742 (957 a chain) in release 1.2. Release 1.3 stitches
-the four spare flops that it uses into two of the top's chains, which then hold 959 flops.
+to 4. In the RTL the slice ties ``scan_out`` to 0, and the chains are inserted by the flow. In
+release 2.0 a slice holds 4,000 flops (666 or 667 a chain) and the top 5,746 (957 or 958 a chain).
+Unused spare flops are on no chain.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``nbldpc_clock_gate`` wrapper, with the test
 enable on ``scan_en``. They gate the slice pipeline stages, the variable-node unit, the hard-decision
