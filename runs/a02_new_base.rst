@@ -234,3 +234,18 @@ development top, and KLayout's layout comparison finds both final GDS
 files identical in content (their headers differ only in the date).
 The trial's and the release build's final areas are therefore the same,
 555,753 um2 of cells in 1,208,742 um2 of core less macros (45.98%).
+
+7. Decks on the release GDS
+===========================
+
+The strict antenna deck (``make antenna-strict-slice`` and ``make
+antenna-strict-top`` in the release build, summed by ``scripts/antenna_strict.py
+summary``) finds no ratio of 200 or more: the highest Ant.b ratio is
+198.06 in the slice (16 min) and 199.97 at the top (44 min). The
+slice's deck ran beside the top's release run, and the top's beside
+the top's extra DRC rules; no run was stopped for memory.
+The kit's extra DRC rules ran in the slice's whole run s41
+(862 rules, no marker, 21 min). At the top they ran after the release
+runs, beside the antenna deck only, in the release build (run s45,
+``signoff/nbldpc_top.extra.toml``, drc only): 862 rules, no marker, in
+89 min, with the slices black-boxed on their passing run s41.

@@ -85,3 +85,4 @@ s41,nbldpc_slice,sign-off PASS (release 2.0 build of 6c37a9f),0.428,0.00,0.075,,
 s42,nbldpc_top,sign-off PASS (release 2.0 build of 6c37a9f),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
 s43,nbldpc_slice,sign-off PASS (--release on the release 2.0 build),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
 s44,nbldpc_top,sign-off PASS (--release on the release 2.0 build),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
+s45,nbldpc_top,extra DRC rules on release 2.0's top GDS (862 rules; drc only),,,,,0,,,a02_new_base.rst

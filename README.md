@@ -112,9 +112,9 @@ band), the spare checks of both levels, scan shift of all 30 chains on the final
 four-state reset check, each with its bad-input test. signoff/pending is empty.
 
 The strict antenna deck (`make antenna-strict`) finds no ratio of 200 or more on release 2.0's
-slice GDS (highest 198.1), and the kit's extra DRC rules ran in the slice's whole run s41 (862
-rules, no marker). On the top's GDS both decks run alone after the release runs, since the extra
-rules need about 30 GB and two hours; their results are not yet recorded at this commit.
+slice GDS (highest 198.1) or the top's (highest 199.97). The kit's extra DRC rules ran in the
+slice's whole run s41 (862 rules, no marker) and, after the release runs, on the top's GDS (run s45:
+862 rules, no marker, 89 min).
 
 What stays thin or open:
 
