@@ -25,9 +25,9 @@ set_input_delay {*}$outside -min 0.0         [get_ports scan_en]
 
 # With scan_mode free, the path from rst_core_n through the
 # synchronizer bypass to every reset pin is timed as well. It gets the
-# 4.95 ns that the top leaves of the period in shift, as in the
+# 4.6 ns that the top leaves of the 6.666 ns bound in shift, as in the
 # slice's shift-mode sign-off, so that placement and repair hold it.
 unset_case_analysis [get_ports scan_mode]
 set_input_delay {*}$outside -max 0.0 [get_ports scan_mode]
 set_input_delay {*}$outside -min 0.0         [get_ports scan_mode]
-set_max_delay 4.95 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 4.6 -ignore_clock_latency -from [get_ports rst_core_n]

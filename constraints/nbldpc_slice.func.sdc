@@ -8,7 +8,18 @@ source /opt/signoff/sdc.tcl
 # Core clock
 # --------------------------------------------------------------
 
-set core_period 7.35
+# The mission's core period is 7.35 ns (136 MHz). The 150 MHz grade's
+# sign-off configurations and the layout steps give 6.666 ns through
+# NBLDPC_CORE_PERIOD; one layout serves both grades.
+if {[info exists ::env(NBLDPC_CORE_PERIOD)]} {
+    set core_period $::env(NBLDPC_CORE_PERIOD)
+} else {
+    set core_period 7.35
+}
+
+# Crossings and asynchronous resets are bounded by one core period of
+# the faster grade, 6.666 ns, at both grades.
+set async_bound 6.666
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
@@ -70,6 +81,7 @@ set_output_delay {*}$outside -min 0.0         [get_ports {scan_out[*]}]
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 
 # rst_core_n is asynchronous and enters the reset synchronizer, so its
-# path is bounded to one period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# path is bounded to one period of the faster grade and has no hold
+# check.
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -72,8 +72,8 @@ set_output_delay {*}$outside -min 0.0         $edge_outputs
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 
 # rst_core_n is asynchronous and, with the synchronizer bypassed, reaches
-# every reset pin. It has no hold check, and it is bounded to 4.95 ns,
-# because the top takes up to 2.4 ns of the core period to bring it to
-# the slice pins.
-set_max_delay 4.95 -ignore_clock_latency -from [get_ports rst_core_n]
+# every reset pin. It has no hold check, and it is bounded to 4.6 ns,
+# because the top takes up to 2.0 ns of the 6.666 ns bound (one core
+# period of the faster grade) to bring it to the slice pins.
+set_max_delay 4.6 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

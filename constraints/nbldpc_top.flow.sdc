@@ -26,7 +26,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
 
 # In shift, rst_core_n runs on inside each slice to every reset pin,
 # which takes about 4.6 ns at the aged slow corner with the recovery
-# time, and flat timing bounds the whole path by one core period. The
-# slice's Liberty view has no check at its rst_core_n pin, so the top's
-# share is bounded here, to leave the slice its part and 0.35 ns.
-set_max_delay 2.4 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
+# time, and flat timing bounds the whole path by 6.666 ns, one core
+# period of the faster grade. The slice's Liberty view has no check at
+# its rst_core_n pin, so the top's share is bounded here to 2.0 ns,
+# which leaves the slice its 4.6 ns.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]

@@ -4,7 +4,18 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period   7.35
+# The mission's core period is 7.35 ns (136 MHz). The 150 MHz grade's
+# sign-off configurations and the layout steps give 6.666 ns through
+# NBLDPC_CORE_PERIOD; one layout serves both grades.
+if {[info exists ::env(NBLDPC_CORE_PERIOD)]} {
+    set core_period $::env(NBLDPC_CORE_PERIOD)
+} else {
+    set core_period 7.35
+}
+
+# Crossings and asynchronous resets are bounded by one core period of
+# the faster grade, 6.666 ns, at both grades.
+set async_bound 6.666
 set framer_period 20.0
 
 # --------------------------------------------------------------
@@ -110,8 +121,9 @@ set_input_delay -clock clk_framer 0.0 [get_ports rst_framer_n]
 
 # Both resets are asynchronous. rst_core_n reaches the top's
 # synchronizer and, unregistered, each slice's own. Their paths are
-# bounded by one core period and have no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_framer_n}]
+# bounded by one core period of the faster grade and have no hold
+# check.
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_framer_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_framer_n}]
 
 # --------------------------------------------------------------
@@ -121,9 +133,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_framer_n}]
 # The clocks are asynchronous. The crossings are req into the framer's
 # synchronizer, ack and done into the core's, and the output unit's
 # reads of the held decisions and status word, which the handshake
-# keeps still. Each is bounded by one core period and has no hold
-# check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_framer]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_framer] -to [get_clocks clk_core]
+# keeps still. Each is bounded by one core period of the faster grade
+# and has no hold check.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_framer]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk_framer] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_framer]
 set_false_path -hold -from [get_clocks clk_framer] -to [get_clocks clk_core]

@@ -5,7 +5,9 @@
 source /opt/signoff/sdc.tcl
 
 set shift_period 40.0
-set core_period  7.35
+# Crossings and asynchronous resets are bounded by one core period of
+# the faster grade (150 MHz), 6.666 ns, at both grades.
+set async_bound  6.666
 
 # --------------------------------------------------------------
 # Tester clock on both clock pins
@@ -96,6 +98,7 @@ set_input_delay -clock clk_framer 0.0 [get_ports rst_framer_n]
 
 # With the synchronizers bypassed, each reset pin reaches every reset
 # flop of its domain, and rst_core_n each slice's as well. The paths
-# are bounded by one core period and have no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_framer_n}]
+# are bounded by one core period of the faster grade and have no hold
+# check.
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_framer_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_framer_n}]

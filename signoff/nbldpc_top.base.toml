@@ -1,8 +1,7 @@
 # ==============================================================
-# nbldpc_top.base.toml   decoder top settings shared by runs
+# nbldpc_top.base.toml   decoder top settings of both grades and runs
 # ==============================================================
 
-include = "signoff/nbldpc_top.limits.toml"
 design  = "design.json"
 
 # The top's die is 9.5 mm2 with the four slices drawn in its GDS, so
@@ -28,6 +27,7 @@ lib  = { aged_slow_1p08V_125C = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_age
 
 [[macro]]
 name = "nbldpc_slice"
+report = "build/signoff/$slice_run/report.json"
 lef  = "build/nbldpc_slice/views/nbldpc_slice.lef"
 gds  = "build/nbldpc_slice/final.gds"
 lib  = { aged_slow_1p08V_125C = "build/nbldpc_slice/views/nbldpc_slice_aged_slow_1p08V_125C.lib", typ_1p20V_25C = "build/nbldpc_slice/views/nbldpc_slice_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/nbldpc_slice/views/nbldpc_slice_fast_1p32V_m40C.lib" }
@@ -55,9 +55,13 @@ output_pct = [0.0, 10.0]
 # Modes
 # --------------------------------------------------------------
 
+# The functional SDC takes the core period of the grade from
+# NBLDPC_CORE_PERIOD, which each grade's configuration sets in [vars];
+# the slice's whole run of the same grade stands for its level.
 [[mode]]
 name = "func"
 sdc  = ["constraints/nbldpc_top.func.sdc"]
+vars = { NBLDPC_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"

@@ -1,8 +1,12 @@
 # ==============================================================
-# nbldpc_top.toml   decoder top sign-off configuration
+# nbldpc_top.toml   decoder top, mission grade (136 MHz)
 # ==============================================================
 
-include = "signoff/nbldpc_top.base.toml"
+include = ["signoff/nbldpc_top.limits.toml", "signoff/nbldpc_top.base.toml"]
+
+[vars]
+core_period = "7.35"
+slice_run   = "nbldpc_slice"
 
 # --------------------------------------------------------------
 # Decks

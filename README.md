@@ -8,6 +8,15 @@ stand in a row along the south side of the top (`nbldpc_top`), which holds the v
 the crossbar, the channel store (four single-port 256 x 48 SRAMs) and the stream interfaces. A frame
 of ten iterations takes 3,100 core cycles, which is 44.9 Mb/s coded.
 
+**Main is being changed for release 3.0**, a 150 MHz speed grade (6.666 ns) on a new base of both
+levels whose one layout per level serves the mission's 136 MHz part and the grade. Release 2.0 stays
+the release until then, built from its own commit. Each level now has two sign-off configurations
+on the same build: the mission's (`signoff/nbldpc_slice.toml`, `signoff/nbldpc_top.toml`, limits
+unchanged) and the grade's (`signoff/nbldpc_slice_150.toml`, `signoff/nbldpc_top_150.toml`, clk_core
+at 6.666 ns in functional mode). Crossings and asynchronous resets are bounded by 6.666 ns at both
+grades, and the shift-mode core reset into the slices is split 2.0 ns in the top and 4.6 ns in the
+slice. Items that fail under the grade's configurations stand in signoff/pending with their figures.
+
 **Release 2.0** is commit 6c37a9f, built from a clean checkout with an empty build folder by `make
 signoff` (32 of 32 steps, 46.8 min) and `make handoff` (69 of 69 read-back items at each level),
 with SIGNOFF PASS at both levels in the whole runs s41 and s42 and the release runs s43 and s44,
