@@ -50,7 +50,7 @@ for path in arguments.tables:
 # bound of it.
 faults = []
 checked = 0
-print(f"{'mode':6} {'corner':22} {'clock':11} {'level':9} {'regs':>6} {'min_ns':>7} {'mean_ns':>7} "
+print(f"{'mode':6} {'corner':22} {'clock':11} {'period_ns':>9} {'level':9} {'regs':>6} {'min_ns':>7} {'mean_ns':>7} "
       f"{'max_ns':>7} {'skew_ns':>7} {'port_regs':>9} {'port_mean':>9}")
 for (mode, corner, clock, period), registers in sorted(groups.items()):
     mean = statistics.mean(latency for _, _, _, latency in registers)
@@ -62,7 +62,7 @@ for (mode, corner, clock, period), registers in sorted(groups.items()):
         latencies = [latency for _, _, latency in members]
         at_ports = [latency for boundary, _, latency in members if boundary]
         port_mean = f"{statistics.mean(at_ports):9.3f}" if at_ports else f"{'-':>9}"
-        print(f"{mode:6} {corner:22} {clock:11} {level:9} {len(members):6d} {min(latencies):7.3f} "
+        print(f"{mode:6} {corner:22} {clock:11} {period:9.3f} {level:9} {len(members):6d} {min(latencies):7.3f} "
               f"{statistics.mean(latencies):7.3f} {max(latencies):7.3f} {max(latencies) - min(latencies):7.3f} "
               f"{len(at_ports):9d} {port_mean}")
     apart = [(abs(latency - mean), pin, latency) for _, boundary, pin, latency in registers if boundary]
@@ -71,14 +71,14 @@ for (mode, corner, clock, period), registers in sorted(groups.items()):
     checked += 1
     offset, pin, latency = max(apart)
     over = sum(gap > bound for gap, _, _ in apart)
-    print(f"  boundary {mode} {corner} {clock}: mean {mean:.3f} ns, worst {pin} at {latency:.3f} ns "
+    print(f"  boundary {mode} {corner} {clock} at {period:.3f} ns: mean {mean:.3f} ns, worst {pin} at {latency:.3f} ns "
           f"({offset:.3f} ns off, bound {bound:.3f} ns), {over} of {len(apart)} over")
     if over:
-        faults.append(f"{mode} {corner} {clock}: {over} boundary registers beyond {bound:.3f} ns of the mean, "
+        faults.append(f"{mode} {corner} {clock} at {period:.3f} ns: {over} boundary registers beyond {bound:.3f} ns of the mean, "
                       f"worst {offset:.3f} ns at {pin}")
 
 if not checked:
     fail("no register at a slice port was found")
 if faults:
     fail("; ".join(faults))
-print(f"PASS clock skew: boundary registers within the bound of the mean in {checked} modes, corners and clocks")
+print(f"PASS clock skew: boundary registers within the bound of the mean in {checked} modes, corners, clocks and periods")

@@ -6,6 +6,9 @@ set corner     $::env(FLAT_CORNER)
 set mode       $::env(FLAT_MODE)
 set report_dir $::env(REPORT_DIR)
 set label      "flat timing $mode $corner"
+if {[info exists ::env(NBLDPC_CORE_PERIOD)]} {
+    append label " at $::env(NBLDPC_CORE_PERIOD) ns"
+}
 
 # --------------------------------------------------------------
 # Inputs

@@ -19,6 +19,10 @@
 # Environment: MC_LIBS (Liberty files), MC_ODB (database written by
 # sign-off from the final DEF), MC_SPEF, MC_SDC, MC_OUT (report).
 
+# The report is written under another name and renamed at the end, so
+# that a session which stops early leaves no report for the check.
+file delete -force $::env(MC_OUT)
+
 foreach library $::env(MC_LIBS) {
     read_liberty $library
 }
@@ -35,7 +39,7 @@ foreach clock [all_clocks] {
 }
 set_cmd_units -time ns
 
-set out [open $::env(MC_OUT) w]
+set out [open $::env(MC_OUT).part w]
 puts $out "# [file tail [info script]]: clock offsets and read-capture slack of each SRAM clock pin"
 puts $out "# period_ns [get_property [get_clocks clk_core] period]"
 puts $out [join {kind macro pin clock_arrival_ns capture_mean_ns capture_latest_ns offset_ns read_endpoints read_slack_ns input_slack_ns enable_slack_ns} \t]
@@ -167,4 +171,5 @@ foreach class [lsort [dict keys $classes]] {
     puts $out [join [list class $class $count [fmt $worst] $start $end [fmt $launch] [fmt $capture] [fmt [expr {$capture - $launch}]]] \t]
 }
 close $out
+file rename -force $::env(MC_OUT).part $::env(MC_OUT)
 puts "macro_clock: wrote $::env(MC_OUT)"

@@ -7,13 +7,18 @@
 
 .PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
         slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff \
-        slice-spares top-spares spares-fails spare-pictures
+        slice-spares top-spares spares-fails spare-pictures slice-macro-clock top-macro-clock macro-clock-fails
 
 OWN_CHECKS    := build/own_checks
 MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_THREADS   := 2
 SLICE_SIGNOFF := build/signoff/nbldpc_slice
 TOP_SIGNOFF   := build/signoff/nbldpc_top
+
+# The 150 MHz grade's whole runs of the same layouts
+GRADE_PERIOD      := 6.666
+SLICE_150_SIGNOFF := build/signoff/nbldpc_slice_150
+TOP_150_SIGNOFF   := build/signoff/nbldpc_top_150
 
 # $(call own_session,SCRIPT,LOG,ENVIRONMENT)
 # Runs every session to its end and prints its verdict line, so that a
@@ -44,19 +49,32 @@ FLAT_TOP_SPEF      ?= $(TOP_SIGNOFF)/parasitics
 FLAT_SLICE_SPEF    ?= $(SLICE_SIGNOFF)/parasitics
 SLICE_INSTANCES    := u_slice0 u_slice1 u_slice2 u_slice3
 
-# $(call flat_environment,CORNER,MODE,SDC,REPORT_DIR)
-flat_environment = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
-                   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)/$(1).spef \
-                   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)/$(1).spef \
+# The grade changes the functional period alone, so its flat timing is
+# the functional mode at every corner on its own whole runs.
+FLAT_150_DIR           := $(OWN_CHECKS)/flat_150
+FLAT_150_TOP_NETLIST   ?= $(TOP_150_SIGNOFF)/layout/final.v
+FLAT_150_SLICE_NETLIST ?= $(SLICE_150_SIGNOFF)/layout/final.v
+FLAT_150_TOP_SPEF      ?= $(TOP_150_SIGNOFF)/parasitics
+FLAT_150_SLICE_SPEF    ?= $(SLICE_150_SIGNOFF)/parasitics
+
+# $(call flat_environment,CORNER,MODE,SDC,REPORT_DIR[,GRADE])
+# GRADE 150 takes the grade's runs and core period.
+flat_environment = $(if $(5),NBLDPC_CORE_PERIOD=$(GRADE_PERIOD)) \
+                   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
+                   TOP_NETLIST=$(FLAT$(5:%=_%)_TOP_NETLIST) TOP_SPEF=$(FLAT$(5:%=_%)_TOP_SPEF)/$(1).spef \
+                   SLICE_NETLIST=$(FLAT$(5:%=_%)_SLICE_NETLIST) SLICE_SPEF=$(FLAT$(5:%=_%)_SLICE_SPEF)/$(1).spef \
                    SLICE_INSTANCES="$(SLICE_INSTANCES)" REPORT_DIR=$(4)
 
 flat-timing: scripts/flat_timing.tcl
-	rm -rf $(FLAT_DIR)
-	mkdir -p $(FLAT_DIR)
+	rm -rf $(FLAT_DIR) $(FLAT_150_DIR)
+	mkdir -p $(FLAT_DIR) $(FLAT_150_DIR)
 	status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	    $(call own_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log,\
 	        $(call flat_environment,$(corner),$(mode),constraints/nbldpc_top.$(mode).sdc,$(FLAT_DIR)/$(mode)_$(corner))); )) \
+	$(foreach corner,$(FLAT_CORNERS), \
+	    $(call own_session,scripts/flat_timing.tcl,$(FLAT_150_DIR)/func_$(corner).log,\
+	        $(call flat_environment,$(corner),func,constraints/nbldpc_top.func.sdc,$(FLAT_150_DIR)/func_$(corner),150)); ) \
 	exit $$status
 
 # The functional SDC with the core period cut to 4.0 ns must fail at the
@@ -112,6 +130,7 @@ SKEW_LEAST := 0.5
 clock-skew: scripts/clock_skew.py
 	python3 scripts/clock_skew.py --share $(SKEW_SHARE) --least $(SKEW_LEAST) \
 	    $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner)/latency.tsv)) \
+	    $(foreach corner,$(FLAT_CORNERS),$(FLAT_150_DIR)/func_$(corner)/latency.tsv) \
 	    | tee $(OWN_CHECKS)/clock_skew.rpt
 
 clock-skew-fails: scripts/clock_skew.py tests/cases/clock_skew_late_register/latency.tsv
@@ -129,13 +148,21 @@ clock-skew-fails: scripts/clock_skew.py tests/cases/clock_skew_late_register/lat
 
 IR_BUDGET_PCT := 2.5
 
-# $(call ir_sum,SLICE_REPORT,TOP_REPORT)
+# $(call ir_sum,SLICE_REPORT,TOP_REPORT[,GRADE])
+# Each pair of runs is held to the shares of its own configuration.
 ir_sum = python3 scripts/ir_sum.py --budget $(IR_BUDGET_PCT) \
-             --slice-report $(1) --slice-limits signoff/nbldpc_slice.limits.toml \
-             --top-report $(2) --top-limits signoff/nbldpc_top.limits.toml
+             --slice-report $(1) --slice-limits signoff/nbldpc_slice$(3:%=_%).limits.toml \
+             --top-report $(2) --top-limits signoff/nbldpc_top$(3:%=_%).limits.toml
 
+# The grade's power, and so its drop, is that of the shorter period, so
+# its pair of runs is summed as well.
 ir-sum: scripts/ir_sum.py
-	$(call ir_sum,$(SLICE_SIGNOFF)/report.json,$(TOP_SIGNOFF)/report.json)
+	mkdir -p $(OWN_CHECKS)
+	status=0; \
+	$(call ir_sum,$(SLICE_SIGNOFF)/report.json,$(TOP_SIGNOFF)/report.json) | tee $(OWN_CHECKS)/ir_sum.rpt || status=1; \
+	$(call ir_sum,$(SLICE_150_SIGNOFF)/report.json,$(TOP_150_SIGNOFF)/report.json,150) \
+	    | tee $(OWN_CHECKS)/ir_sum_150.rpt || status=1; \
+	exit $$status
 
 ir-sum-fails: scripts/ir_sum.py
 	mkdir -p $(OWN_CHECKS)
@@ -145,6 +172,83 @@ ir-sum-fails: scripts/ir_sum.py
 	fi
 	grep -h '^FAIL ir sum: VDD drops 1.200% in the top.*VDD drops 2.600% over both levels' $(OWN_CHECKS)/ir_sum_fails.log
 	@echo "PASS ir-sum-fails: the drop over budget was found"
+
+# --------------------------------------------------------------
+# SRAM clock offsets
+# --------------------------------------------------------------
+
+# Every read port is clocked ahead of the registers that capture its
+# data, by an advance of about 0.5 ns. The reports are kept for the
+# datasheet.
+MACRO_CLOCK_DIR   := $(OWN_CHECKS)/macro_clock
+MACRO_CLOCK_LEAST := 0.3
+MACRO_CLOCK_MOST  := 0.8
+MISSION_PERIOD    := 7.35
+SLICE_MACROS      := 3
+TOP_MACROS        := 4
+
+# The layout tool does not read the databases that sign-off writes, so
+# these sessions run in OpenROAD itself.
+SIGNOFF_DB_READER := openroad
+
+# $(call macro_clock,CONFIGURATION,RUN,SDC,LIBRARIES,MACROS[,PERIOD])
+# Without PERIOD the session leaves NBLDPC_CORE_PERIOD unset, as the
+# mission's configuration does, even where the caller's shell sets it.
+macro_clock = rm -f $(MACRO_CLOCK_DIR)/$(1).*; \
+              env $(if $(6),NBLDPC_CORE_PERIOD=$(6),-u NBLDPC_CORE_PERIOD) MC_LIBS="$(4)" \
+                  MC_ODB=$(2)/layout/final.odb MC_SPEF=$(2)/parasitics/aged_slow_1p08V_125C.spef MC_SDC=$(3) \
+                  MC_OUT=$(MACRO_CLOCK_DIR)/$(1).tsv \
+                  $(SIGNOFF_DB_READER) -no_init -threads $(OWN_THREADS) -exit scripts/macro_clock.tcl \
+                  > $(MACRO_CLOCK_DIR)/$(1).log 2>&1 || { tail -5 $(MACRO_CLOCK_DIR)/$(1).log; status=1; }; \
+              python3 scripts/macro_clock.py --least $(MACRO_CLOCK_LEAST) --most $(MACRO_CLOCK_MOST) \
+                  --period $(or $(6),$(MISSION_PERIOD)) --macros $(5) $(MACRO_CLOCK_DIR)/$(1).tsv \
+                  | tee $(MACRO_CLOCK_DIR)/$(1).rpt || status=1
+
+slice-macro-clock: scripts/macro_clock.tcl scripts/macro_clock.py
+	mkdir -p $(MACRO_CLOCK_DIR)
+	status=0; \
+	$(call macro_clock,nbldpc_slice,$(SLICE_SIGNOFF),constraints/nbldpc_slice.func.sdc,\
+	    $(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_MACROS)); \
+	$(call macro_clock,nbldpc_slice_150,$(SLICE_150_SIGNOFF),constraints/nbldpc_slice.func.sdc,\
+	    $(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_MACROS),$(GRADE_PERIOD)); \
+	exit $$status
+
+top-macro-clock: scripts/macro_clock.tcl scripts/macro_clock.py
+	mkdir -p $(MACRO_CLOCK_DIR)
+	status=0; \
+	$(call macro_clock,nbldpc_top,$(TOP_SIGNOFF),constraints/nbldpc_top.func.sdc,\
+	    $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB),$(TOP_MACROS)); \
+	$(call macro_clock,nbldpc_top_150,$(TOP_150_SIGNOFF),constraints/nbldpc_top.func.sdc,\
+	    $(AGED_CELLS) $(AGED_CHANNEL_SRAM) $(SLICE_LIB),$(TOP_MACROS),$(GRADE_PERIOD)); \
+	exit $$status
+
+# The slice's u_edge_ram1 is clocked 0.2 ns after its capture registers
+# and u_edge_ram2 misses its read capture. The same table without its
+# offset column must fail as well.
+MACRO_CLOCK_CASE  := tests/cases/macro_clock_late_sram/macro_clock.tsv
+MACRO_CLOCK_FAILS := $(OWN_CHECKS)/macro_clock_fails
+
+# $(call macro_clock_case,TABLE,LOG)
+macro_clock_case = python3 scripts/macro_clock.py --least $(MACRO_CLOCK_LEAST) --most $(MACRO_CLOCK_MOST) \
+                       --period $(GRADE_PERIOD) --macros $(SLICE_MACROS) $(1) > $(2)
+
+macro-clock-fails: scripts/macro_clock.py $(MACRO_CLOCK_CASE)
+	rm -rf $(MACRO_CLOCK_FAILS)
+	mkdir -p $(MACRO_CLOCK_FAILS)
+	if $(call macro_clock_case,$(MACRO_CLOCK_CASE),$(MACRO_CLOCK_FAILS)/late_sram.log); then \
+	    echo "FAIL macro-clock-fails: the late SRAM passed"; exit 1; \
+	fi
+	grep -h '^u_edge_store\.u_edge_ram0/A_CLK .* ok$$' $(MACRO_CLOCK_FAILS)/late_sram.log
+	grep -h '^u_edge_store\.u_edge_ram1/A_CLK .* fault: offset -0\.200 ns outside 0\.300 to 0\.800 ns$$' \
+	    $(MACRO_CLOCK_FAILS)/late_sram.log
+	grep -h '^u_edge_store\.u_edge_ram2/A_CLK .* fault: read slack -0\.080 ns$$' $(MACRO_CLOCK_FAILS)/late_sram.log
+	grep -h '^FAIL macro clock: 2 of 6 ports ' $(MACRO_CLOCK_FAILS)/late_sram.log
+	cut -f 1-6,8- $(MACRO_CLOCK_CASE) > $(MACRO_CLOCK_FAILS)/no_offset.tsv
+	if $(call macro_clock_case,$(MACRO_CLOCK_FAILS)/no_offset.tsv,$(MACRO_CLOCK_FAILS)/no_offset.log); then \
+	    echo "FAIL macro-clock-fails: the table without offsets passed"; exit 1; \
+	fi
+	grep -h '^FAIL macro clock: .* no column offset_ns$$' $(MACRO_CLOCK_FAILS)/no_offset.log
+	@echo "PASS macro-clock-fails: the late SRAM, the missed read capture and the missing column were found"
 
 # --------------------------------------------------------------
 # Clock layers of the routed databases
@@ -366,15 +470,15 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
           grep -h -E '^(PASS|FAIL|SIGNOFF) ' $(SIGNOFF_DIR)/$(1).log | sed 's/^/    /' || tail -5 $(SIGNOFF_DIR)/$(1).log
 
 SIGNOFF_BUILD  := slice-views slice-gds top-gds
-SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-clock-layers top-clock-layers slice-clock-slew top-clock-slew \
-                  slice-check slice-check-final top-check top-check-final slice-spares top-spares final-scan-sim xcheck \
-                  readme-figures
+SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-macro-clock top-macro-clock slice-clock-layers top-clock-layers \
+                  slice-clock-slew top-clock-slew slice-check slice-check-final top-check top-check-final slice-spares \
+                  top-spares final-scan-sim xcheck readme-figures
 
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
-SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails clock-layers-fails spares-fails \
-                  spares-used-fails spares-clock-fails top-check-floorplan-fails check-floorplan-fails \
-                  floorplan-bands-fails
+SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails macro-clock-fails \
+                  clock-layers-fails spares-fails spares-used-fails spares-clock-fails top-check-floorplan-fails \
+                  check-floorplan-fails floorplan-bands-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)
@@ -382,6 +486,8 @@ signoff:
 	$(foreach target,$(SIGNOFF_BUILD),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
 	$(call verdict,signoff-slice,$(SIGNOFF) run signoff/nbldpc_slice.toml)
 	$(call verdict,signoff-top,$(SIGNOFF) run signoff/nbldpc_top.toml)
+	$(call verdict,signoff-slice-150,$(SIGNOFF) run signoff/nbldpc_slice_150.toml)
+	$(call verdict,signoff-top-150,$(SIGNOFF) run signoff/nbldpc_top_150.toml)
 	$(foreach target,$(SIGNOFF_CHECKS) $(SIGNOFF_TESTS),$(call verdict,$(target),$(MAKE) --no-print-directory -f $(MAIN_MAKEFILE) $(target)); )
 	@echo "$$(grep -c '^PASS' $(VERDICTS)) passed, $$(grep -c '^FAIL' $(VERDICTS)) failed, listed in $(VERDICTS)"
 	! grep -q '^FAIL' $(VERDICTS)

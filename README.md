@@ -167,12 +167,13 @@ the activity for the power figures. The mutants that survive the benches are ans
 
 `make signoff` rebuilds every level to GDS, with the clock landing step after routing (which moves
 clock cells whose landing is blocked and then repairs setup and hold on the routed layout) and the
-top's ECO stage, runs the whole sign-off of both levels and then the project's own checks (flat
-timing, IR drop across the levels, clock skew across the boundary, clock layers and clock slew,
-floorplan targets on the placed and the final DEFs of both levels, the spare checks, scan shift
-simulation of the final netlists, the four-state check and a comparison of this table with the
-runs), each with its failing case. `make handoff` writes the hand-off views below and reads each
-one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+top's ECO stage, runs the whole sign-off of both levels under the mission's and the grade's
+configurations and then the project's own checks (flat timing at both periods, IR drop across the
+levels, clock skew across the boundary, the clock offset and read-capture slack of each SRAM, clock
+layers and clock slew, floorplan targets on the placed and the final DEFs of both levels, the spare
+checks, scan shift simulation of the final netlists, the four-state check and a comparison of this
+table with the runs), each with its failing case. `make handoff` writes the hand-off views below and
+reads each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
 
 Release 1.3 and earlier are built from their own commits (`git checkout e96b504`, then `make
 signoff` and `make handoff` in an empty build folder), since their top was a metal-only change on
