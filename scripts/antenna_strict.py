@@ -10,9 +10,9 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 KIT_DECKS = "libs.tech/klayout/tech/drc/rule_decks"
-BRACKETS = (25, 50, 75, 100, 110)
+BRACKETS = (25, 50, 75, 90, 100, 110)
 BRACKET_STEP = "TopMetal2"
-PASS_PERCENT = 110
+PASS_PERCENT = 90
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 VIAS = ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")
 
@@ -200,9 +200,6 @@ def summarize_level(level, report_path):
             print(f"  worst Ant.b ratio at {BRACKET_STEP}: below {BRACKETS[0]}% ({limit * BRACKETS[0] / 100:g})")
 
         over = counts.get(bracket_name(PASS_PERCENT), 0)
-        standing = counts.get(bracket_name(100), 0) - over
-        if standing > 0:
-            print(f"  {standing} markers from 100% to below {PASS_PERCENT}% of the Ant.b limit, which may stand")
         if over:
             problems.append(f"{over} markers at or above {PASS_PERCENT}% of the Ant.b limit "
                             f"({limit * PASS_PERCENT / 100:g})")

@@ -58,14 +58,15 @@ antenna-strict: antenna-strict-slice antenna-strict-top
 	$(PYTHON) scripts/antenna_strict.py summary \
 	    --level nbldpc_slice=$(ANTENNA_DIR)/slice.lyrdb --level nbldpc_top=$(ANTENNA_DIR)/top.lyrdb
 
-# One net at 110% of the Ant.b limit must fail the summary.
+# One net at 95% of the Ant.b limit (190), which the kit's deck passes,
+# must fail the summary.
 antenna-strict-fails: scripts/antenna_strict.py $(ANTENNA_BAD)/top.lyrdb
 	mkdir -p $(ANTENNA_DIR)
 	if $(PYTHON) scripts/antenna_strict.py summary --level antenna_strict_over=$(ANTENNA_BAD)/top.lyrdb \
 	    > $(ANTENNA_DIR)/fails.log 2>&1; then \
-	    cat $(ANTENNA_DIR)/fails.log; echo "FAIL antenna-strict-fails: a net at 110% of the limit passed"; exit 1; \
+	    cat $(ANTENNA_DIR)/fails.log; echo "FAIL antenna-strict-fails: a net at 95% of the limit passed"; exit 1; \
 	fi
 	cat $(ANTENNA_DIR)/fails.log
-	grep -q '^  1 markers at or above 110% of the Ant.b limit (220)$$' $(ANTENNA_DIR)/fails.log
+	grep -q '^  1 markers at or above 90% of the Ant.b limit (180)$$' $(ANTENNA_DIR)/fails.log
 	grep -q '^FAIL antenna strict antenna_strict_over$$' $(ANTENNA_DIR)/fails.log
-	@echo "PASS antenna-strict-fails: the net at 110% of the limit was found"
+	@echo "PASS antenna-strict-fails: the net at 95% of the limit was found"
