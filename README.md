@@ -190,8 +190,8 @@ marker count. It fails where a report notes that the extra rules were not run. `
 antenna-strict` runs a stricter copy of the kit's antenna deck, generated into build/decks/ by
 scripts/antenna_strict.py, which counts a driver that only a higher metal joins as no diode and
 sorts the nets by their Ant.b ratio into brackets from 25% to 110% of the limit of 200. It fails
-where a net reaches 220 or any other antenna rule is broken, and `make antenna-strict-fails` shows
-that a report with one such net fails.
+where a net reaches 180 (90% of the limit) or any other antenna rule is broken, and `make
+antenna-strict-fails` shows that a report with one net at 190 fails.
 
 A stage is redone when the content of one of its inputs changes, and a new date alone, such as a
 fresh checkout or a `touch`, redoes nothing. The checksums are kept under build/LEVEL/stamps, and
