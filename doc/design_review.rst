@@ -21,7 +21,8 @@ E1 to E5, and its section on area recovery of the slice on a new base, planned a
 rows A1 to A6. The breakdown and the trials that row A1 asks for found the target out of reach, and
 the plan's own rule (row A6) then kept release 1.3, so rows A2, A4 and A5 are covered by release
 1.3's runs and the trials alone. The plan's section on a new base at 46% utilization of the final
-database, which replaced it as release 2.0, gave rows B1 to B5.
+database, which replaced it as release 2.0, gave rows B1 to B5, and its section on a 150 MHz speed
+grade on a new base, planned as release 3.0, gave rows G1 to G5.
 
 The budgets that were recomputed and found within their limits are the row degrees of the base
 matrix, the two-bank edge store, the free cycles of the channel store, the four syndrome updates per
@@ -326,3 +327,49 @@ and s04 are the whole sign-off runs recorded in runs/.
      - The README's targets table lists release 1.3's final-database utilization as a missed target
        beside the placed figure.
      - the README's targets table, from the floorplan check on release 1.3's final DEF (run a01)
+   * - G1
+     - An edge SRAM's read access at the aged slow corner with 5% late derate is 5.95 to 6.04 ns at
+       clock slews of 0.2 to 0.5 ns, which leaves +0.06 to +0.15 ns at 6.666 ns before clock derate,
+       wire and a late SRAM clock. Earlier layouts' read paths would miss by 0.2 to 0.5 ns. The
+       enables' setup (A_MEN, B_WEN) is up to about 0.97 ns, not negative.
+     - high
+     - Each SRAM read port is clocked ahead of its capture registers by a stated advance of about
+       0.5 ns, set in the clock-tree step, and each SRAM's offset and read-capture slack is measured
+       on every final database.
+     - the first measurement (run g01: release 2.0's layouts at 6.666 ns, read slack -0.07 to
+       -0.23 ns in the slice with the SRAMs 0.10 to 0.13 ns late), and make slice-macro-clock in
+       make signoff with its failing case make macro-clock-fails
+   * - G2
+     - The four channel-store SRAMs at the top have the same access time, and their read path had
+       only +0.670 ns at 7.35 ns with ideal clocks. Each is single-port, so its one clock also times
+       the input unit's writes.
+     - high
+     - The channel-store SRAMs get the same advance, bounded by the input unit's write paths as well
+       as by the read path.
+     - run g01 (read slack -0.17 to +0.12 ns with the SRAMs 0.31 to 0.44 ns late) and make
+       top-macro-clock, whose table gives the input and enable slack of each port
+   * - G3
+     - The grade's maximum delay of 6.666 ns fails the shift constraints, which bound the resets by
+       the core period of 7.35 ns, and a lower bound breaks the split of 2.4 ns in the top and
+       4.95 ns in the slice.
+     - medium
+     - One bound of 6.666 ns at both grades, with the shift-mode core reset split 2.0 ns in the top
+       and 4.6 ns in the slice, in the top's layout constraints and the slice's shift, layout and
+       hand-off constraints.
+     - the sdc and timing checks of all four configurations, and flat timing in shift mode
+   * - G4
+     - The fallback could release a base with 1 ps more slack than release 2.0 on a die 1.6% larger
+       with the grade's configurations failing, and the grade's configurations stand on main even
+       where release 2.0 stays.
+     - medium
+     - A fallback release meets every mission target with SIGNOFF PASS, closes setup at 7.0 ns or
+       less at both levels and keeps the die no larger than release 2.0's. Every failing item of
+       the grade's configurations stands in the pending list with its figure.
+     - the README and signoff/pending, from the runs of the four configurations
+   * - G5
+     - The rate goal is computed from the fixed period and the bench's 3,100 cycles, so it reads
+       49.55 Mb/s on any layout.
+     - low
+     - The limit's comment says that the rate holds only with setup met at 6.666 ns, and where the
+       grade is missed the README gives the rate at the period reached.
+     - the setup check of the grade's configurations, and the README
