@@ -3,6 +3,9 @@
 # ==============================================================
 
 source [file join $::env(PROJECT_ROOT) flow route_global.tcl]
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}
 
 # The global router's clock layer range leaves trunk nets into clock
 # gates free to use Metal2, so laypnr's own net layers hold each trunk
