@@ -7,6 +7,9 @@
 set ::clock_tree_built 1
 source $::env(SLICE_TIMING_SDC)
 
+source [file join [file dirname [info script]] cts_macro_clocks.tcl]
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
@@ -16,6 +19,9 @@ report_worst_slack -min -digits 3
 # Setup and hold repair
 # --------------------------------------------------------------
 
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -102,6 +102,10 @@ GRADE_FILES       := $(AGED_CELLS) $(AGED_EDGE_SRAM) $(AGED_CHANNEL_SRAM) $(CLOC
 
 grade: $(GRADE_FILES)
 
+# One layout of each level serves both grades, so it is synthesized,
+# made and reported at the 150 MHz grade's period.
+LAYOUT_PERIOD := 6.666
+
 $(GRADE_FILES) &: $(call content,$(GRADE_STAMPS),grade/grade.py)
 	python3 grade/grade.py --out $(GRADE_DIR)
 
@@ -121,15 +125,15 @@ slice-synth: $(SLICE_NETLIST)
 
 $(call product_stamps,$(SLICE_STAMPS),$(GRADE_FILES))
 
-# The slice is built for area: its placed setup slack of about 0.4 ns
-# pays for the slower logic.
+# The slice is built for area at the grade's period. The repairs after
+# placement make up the rest of the faster paths.
 SLICE_SYNTH_GOAL := area
 
 $(SLICE_NETLIST): $(call content,$(SLICE_STAMPS),designs/nbldpc_slice.json $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl \
                                                  $(AGED_CELLS) $(AGED_EDGE_SRAM)) \
-                  $(call stage_settings,$(SLICE_STAMPS),synthesis,SYNTH_GOAL=$(SLICE_SYNTH_GOAL))
+                  $(call stage_settings,$(SLICE_STAMPS),synthesis,SYNTH_GOAL=$(SLICE_SYNTH_GOAL) LAYOUT_PERIOD=$(LAYOUT_PERIOD))
 	mkdir -p $(@D)
-	SYNTH_GOAL=$(SLICE_SYNTH_GOAL) $(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
+	NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_GOAL=$(SLICE_SYNTH_GOAL) $(call synthesize,nbldpc_slice,$(@D),$(SLICE_FUNC_SDC),$(AGED_CELLS) $(AGED_EDGE_SRAM),$(SLICE_RTL))
 
 # --------------------------------------------------------------
 # Slice layout through placement
@@ -151,7 +155,8 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(PROJECT_ROOT)/flow/nbldpc_slice.mk \
              WORK_HOME=$(SLICE_LAYOUT) FLOW_VARIANT=base \
              OPENROAD_EXE=$(FLOW_LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
-             PROJECT_ROOT=$(PROJECT_ROOT) SLICE_NETLIST=$(SLICE_NETLIST) GRADE_DIR=$(GRADE_DIR)
+             PROJECT_ROOT=$(PROJECT_ROOT) SLICE_NETLIST=$(SLICE_NETLIST) GRADE_DIR=$(GRADE_DIR) \
+             LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 slice-place: $(SLICE_PLACED)
 
@@ -160,7 +165,7 @@ slice-place: $(SLICE_PLACED)
 # constraints, so that placement already times the shift-mode reset.
 $(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(SLICE_FLOW_SDC) \
                                                    flow/nbldpc_slice.mk $(SLICE_HOOKS)) \
-                 $(call stage_settings,$(SLICE_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS))
+                 $(call stage_settings,$(SLICE_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS) LAYOUT_PERIOD=$(LAYOUT_PERIOD))
 	rm -rf $(SLICE_LAYOUT)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
@@ -169,11 +174,11 @@ $(SLICE_PLACED): $(SLICE_NETLIST) $(call content,$(SLICE_STAMPS),$(GRADE_FILES) 
 	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$@.part \
 	    $(call layout_script,flow/write_def.tcl,$(SLICE_BUILD)/write_def.log)
 	for mode in func shift; do \
-	    LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=constraints/nbldpc_slice.$$mode.sdc \
+	    NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=constraints/nbldpc_slice.$$mode.sdc \
 	    LAYOUT_LIBS="$(AGED_CELLS) $(AGED_EDGE_SRAM)" REPORT_DIR=$(SLICE_BUILD)/reports/$$mode \
 	    $(call layout_script,flow/check_layout.tcl,$(SLICE_BUILD)/check_layout.$$mode.log); \
 	done
-	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_FUNC_SDC) \
+	NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_FUNC_SDC) \
 	    LAYOUT_LIBS="$(AGED_CELLS) $(AGED_EDGE_SRAM)" REPORT_DIR=$(SLICE_BUILD)/reports/placed \
 	    $(call layout_script,flow/report_placed.tcl,$(SLICE_BUILD)/report_placed.log)
 	cat $(SLICE_BUILD)/reports/placed/summary.txt
@@ -226,14 +231,16 @@ SLICE_FINAL_GDS := $(SLICE_BUILD)/final.gds
 SLICE_LIBS      := $(AGED_CELLS) $(AGED_EDGE_SRAM)
 
 # $(call slice_report,DATABASE,STAGE)
-slice_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(SLICE_FLOW_SDC) LAYOUT_LIBS="$(SLICE_LIBS)" \
+slice_report = NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(SLICE_FLOW_SDC) LAYOUT_LIBS="$(SLICE_LIBS)" \
                REPORT_DIR=$(SLICE_BUILD)/reports/$(2) \
                $(call layout_script,flow/slice_report.tcl,$(SLICE_BUILD)/report_$(2).log); \
                cat $(SLICE_BUILD)/reports/$(2)/summary.txt
 
 slice-cts: $(SLICE_CTS_DB)
 
-$(SLICE_CTS_DB): $(SLICE_PLACED) $(call content,$(SLICE_STAMPS),$(SLICE_FLOW_SDC) flow/cts_repair.tcl flow/slice_report.tcl)
+$(SLICE_CTS_DB): $(SLICE_PLACED) $(call content,$(SLICE_STAMPS),$(SLICE_FLOW_SDC) flow/cts_macro_clocks.tcl flow/cts_repair.tcl \
+                                                   tools/repair_settings.tcl \
+                                                   flow/slice_report.tcl)
 	$(SLICE_FLOW) do-cts
 	$(call slice_report,$@,cts)
 

@@ -2,7 +2,8 @@
 # nbldpc_slice.mk   layout settings of the check-node slice
 # ==============================================================
 
-# The including make file sets PROJECT_ROOT, SLICE_NETLIST and GRADE_DIR.
+# The including make file sets PROJECT_ROOT, SLICE_NETLIST, GRADE_DIR,
+# and LAYOUT_PERIOD.
 
 export DESIGN_NAME         = nbldpc_slice
 export DESIGN_NICKNAME     = nbldpc_slice
@@ -10,6 +11,7 @@ export PLATFORM            = ihp-sg13g2
 
 export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/nbldpc_slice.func.sdc
+export NBLDPC_CORE_PERIOD  = $(LAYOUT_PERIOD)
 
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM     = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -32,14 +34,15 @@ export LIB_FILES           = $(SLOW_LIB_FILES)
 # Floorplan
 # --------------------------------------------------------------
 
-# The outline holds the final database's standard cells at 46% of the
-# core less the macros. The tree and the repairs move the final area by
-# up to 12,000 um2 from outline to outline, so the area is that of a
-# routed layout, and the layout routed on the outline that it gives
-# must read 45.5 to 46.5% in turn. This one reads 46.0%.
+# The outline holds the final database's standard cells at 45.5 to
+# 46.5% of the core less the macros, on a die of at most 1,546,700 um2.
+# The tree and the repairs move the final area from outline to outline,
+# so the area is that of a routed layout at 6.666 ns, and the layout
+# routed on the outline that it gives must read inside the band in
+# turn. 46.3% keeps the die under its bound; this one reads 46.19%.
 export SLICE_ASPECT        = 1.4
-export SLICE_UTILIZATION   = 0.46
-export SLICE_FINAL_AREA    = 558470
+export SLICE_UTILIZATION   = 0.463
+export SLICE_FINAL_AREA    = 571520
 export CORE_MARGIN         = 4.0
 
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/slice_outline.tcl
@@ -104,6 +107,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SLICE_TIMING_SDC       = $(PROJECT_ROOT)/constraints/nbldpc_slice.flow.sdc
 
+# Each SRAM read port is hung on the tree about 0.5 ns ahead of its
+# capture registers, through a buffer of its own.
+export MACRO_CLOCK_PINS         = u_edge_store.u_edge_ram*/A_CLK
+export MACRO_CLOCK_ADVANCE      = 0.5
+export MACRO_CLOCK_BUFFER       = sg13g2_buf_8
+export MACRO_CLOCK_BUFFER_DELAY = 0.15
+
+# The repairs give slack beyond their margin back as area.
+export REPAIR_SETTINGS_TCL    = $(PROJECT_ROOT)/tools/repair_settings.tcl
+
 # The SRAMs' slow views ask about 1 ns of hold at their inputs.
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
@@ -116,6 +129,7 @@ export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/tools/route_clock_layers.
 export SLICE_CLOCK_RULE              = $(GRADE_DIR)/nbldpc_slice.clock_ndr.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+export ANTENNA_RATIO_MARGIN          = 15
 
 # The router tapers each trunk beside its pins and jogs below the rule's
 # layers into buffer inputs. Those pieces are drawn again at the rule's

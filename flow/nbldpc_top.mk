@@ -3,7 +3,7 @@
 # ==============================================================
 
 # The including make file sets PROJECT_ROOT, TOP_NETLIST, GRADE_DIR,
-# SLICE_LEF, SLICE_LIB, SLICE_FAST_LIB and SLICE_GDS.
+# SLICE_LEF, SLICE_LIB, SLICE_FAST_LIB, SLICE_GDS and LAYOUT_PERIOD.
 
 export DESIGN_NAME     = nbldpc_top
 export DESIGN_NICKNAME = nbldpc_top
@@ -11,6 +11,8 @@ export PLATFORM        = ihp-sg13g2
 
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/nbldpc_top.func.sdc
+export NBLDPC_CORE_PERIOD  = $(LAYOUT_PERIOD)
+export NBLDPC_CORE_PERIOD  = $(LAYOUT_PERIOD)
 
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM     = RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -115,6 +117,14 @@ export TOP_SLICE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
 export TOP_TIMING_SDC         = $(PROJECT_ROOT)/constraints/nbldpc_top.flow.sdc
 export TOP_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/nbldpc_top.shift.sdc
 
+# Each channel-store SRAM is hung on the tree about 0.5 ns ahead of its
+# capture registers. Its one port also takes the input unit's writes,
+# whose address and enables keep over 3.6 ns of setup slack for it.
+export MACRO_CLOCK_PINS         = u_channel_store.u_channel_ram*.u_sram/A_CLK
+export MACRO_CLOCK_ADVANCE      = 0.5
+export MACRO_CLOCK_BUFFER       = sg13g2_buf_8
+export MACRO_CLOCK_BUFFER_DELAY = 0.15
+
 # The channel-store SRAMs' slow views ask about 1 ns of hold at their
 # inputs.
 export HOLD_SLACK_MARGIN      = 0.1
@@ -128,6 +138,7 @@ export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_ROOT)/tools/top_route_clock_laye
 export TOP_CLOCK_RULE               = $(GRADE_DIR)/nbldpc_top.clock_ndr.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export ANTENNA_RATIO_MARGIN         = 15
 
 # Trunk tapers and jogs at the pins are drawn again at the rule's width
 # after detailed routing, and clock cells at faults that stay are moved

@@ -8,6 +8,15 @@
 # until both hold or the passes run out.
 source [file join [file dirname [info script]] route_timing.tcl]
 
+# Antenna margin
+# The router's own antenna repair stops at the rule's ratio, and the
+# strict deck reads some nets higher than the router does. A second
+# repair keeps every net ANTENNA_RATIO_MARGIN percent below the rule.
+file mkdir $::env(CLOCK_LANDING_DIR)
+if {[repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
+    detailed_route -output_drc $::env(CLOCK_LANDING_DIR)/antenna_margin_drc.rpt -droute_end_iter 64 -verbose 0
+}
+
 set closure_dir    $::env(CLOCK_LANDING_DIR)
 set closure_passes $::env(ROUTE_CLOSURE_PASSES)
 for {set pass 1} {$pass <= $closure_passes} {incr pass} {

@@ -109,6 +109,9 @@ proc repair_routed_timing {setup_margin hold_margin report} {
     }
 
     global_route -start_incremental
+    if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+        source $::env(REPAIR_SETTINGS_TCL)
+    }
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
@@ -162,7 +165,7 @@ proc repair_routed_timing {setup_margin hold_margin report} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 0
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
-        repair_antennas
+        repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
         detailed_route -output_drc $report -droute_end_iter 64 -verbose 0
         incr rounds
     }

@@ -75,9 +75,9 @@ top-synth: $(TOP_NETLIST)
 # the synthesis even where the stamp of every listed file is current.
 $(TOP_NETLIST): $(call content,$(TOP_STAMPS),$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(AGED_CELLS) $(AGED_CHANNEL_SRAM) \
                                              $(SLICE_LIB)) \
-                $(call stage_settings,$(TOP_STAMPS),synth,$(TOP_RTL))
+                $(call stage_settings,$(TOP_STAMPS),synth,$(TOP_RTL) LAYOUT_PERIOD=$(LAYOUT_PERIOD))
 	mkdir -p $(@D)
-	$(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_RTL))
+	NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) $(call synthesize,nbldpc_top,$(@D),$(TOP_FUNC_SDC),$(TOP_LIBS),$(TOP_RTL))
 
 # --------------------------------------------------------------
 # Top layout through placement
@@ -89,7 +89,7 @@ TOP_PLACED    := $(TOP_BUILD)/placed.def
 TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_LATE      := flow/top_check_floorplan.tcl flow/top_cts_repair.tcl flow/top_report.tcl flow/top_route_global.tcl \
                  flow/top_slice_antennas.tcl flow/top_clock_check.tcl flow/top_clock_slew.tcl flow/top_picture.tcl \
-                 flow/top_eco.tcl flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl
+                 flow/top_eco.tcl flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl flow/cts_macro_clocks.tcl
 TOP_HOOKS     := $(filter-out $(TOP_LATE),$(wildcard flow/top_*.tcl)) flow/top_pins.order \
                  flow/scan_swap.tcl flow/scan_cells.tcl flow/rows.tcl flow/check_supplies.tcl \
                  flow/spare_cells.tcl flow/spare_members.tcl
@@ -100,7 +100,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(FLOW_LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
            PROJECT_ROOT=$(PROJECT_ROOT) TOP_NETLIST=$(TOP_NETLIST) GRADE_DIR=$(GRADE_DIR) \
            SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-           SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) SLICE_GDS=$(abspath $(SLICE_FINAL_GDS))
+           SLICE_FAST_LIB=$(abspath $(SLICE_FAST_LIB)) SLICE_GDS=$(abspath $(SLICE_FINAL_GDS)) \
+           LAYOUT_PERIOD=$(LAYOUT_PERIOD)
 
 top-place: $(TOP_PLACED)
 
@@ -109,7 +110,7 @@ top-place: $(TOP_PLACED)
 # flow's timing repair of the placed design.
 $(TOP_PLACED): $(TOP_NETLIST) $(call content,$(TOP_STAMPS),$(GRADE_FILES) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_LEF) \
                                                $(SLICE_LIB) $(SLICE_FAST_LIB) flow/nbldpc_top.mk $(TOP_HOOKS)) \
-               $(call stage_settings,$(TOP_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS))
+               $(call stage_settings,$(TOP_STAMPS),layout,TOOL_THREADS=$(TOOL_THREADS) LAYOUT_PERIOD=$(LAYOUT_PERIOD))
 	rm -rf $(TOP_LAYOUT)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -118,7 +119,7 @@ $(TOP_PLACED): $(TOP_NETLIST) $(call content,$(TOP_STAMPS),$(GRADE_FILES) $(TOP_
 	LAYOUT_DB=$(TOP_PLACED_DB) LAYOUT_DEF=$@.part \
 	    $(call layout_script,flow/write_def.tcl,$(TOP_BUILD)/write_def.log)
 	for mode in func shift; do \
-	    LAYOUT_DB=$(TOP_PLACED_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	    NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) LAYOUT_DB=$(TOP_PLACED_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
 	    LAYOUT_LIBS="$(TOP_LIBS)" REPORT_DIR=$(TOP_BUILD)/reports/$$mode \
 	    $(call layout_script,flow/check_layout.tcl,$(TOP_BUILD)/check_layout.$$mode.log); \
 	done
@@ -166,7 +167,7 @@ top-check-floorplan-fails: $(SLICE_STANDIN_LEF) $(TOP_FLOORPLAN_BAD)/bad.def $(T
 
 top-report: $(TOP_PLACED)
 	for mode in func shift; do \
-	    LAYOUT_DB=$(TOP_PLACED_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	    NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) LAYOUT_DB=$(TOP_PLACED_DB) LAYOUT_SDC=constraints/nbldpc_top.$$mode.sdc \
 	    LAYOUT_LIBS="$(TOP_LIBS)" REPORT_DIR=$(TOP_BUILD)/reports/placed_$$mode \
 	    $(call layout_script,flow/report_placed.tcl,$(TOP_BUILD)/report_placed.$$mode.log); \
 	done
@@ -190,7 +191,7 @@ TOP_FLOW_SDC  := constraints/nbldpc_top.flow.sdc
 TOP_PICTURE   := doc/images/nbldpc_top.png
 
 # $(call top_report,DATABASE,STAGE)
-top_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
+top_report = NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
              SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) REPORT_DIR=$(TOP_BUILD)/reports/$(2) \
              $(call layout_script,flow/top_report.tcl,$(TOP_BUILD)/report_$(2).log); \
              cat $(TOP_BUILD)/reports/$(2)/summary.txt
@@ -198,7 +199,8 @@ top_report = GRADE_DIR=$(GRADE_DIR) LAYOUT_DB=$(1) LAYOUT_SDC=$(TOP_FLOW_SDC) \
 top-cts: $(TOP_CTS_DB)
 
 $(TOP_CTS_DB): $(TOP_PLACED) $(call content,$(TOP_STAMPS),$(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) flow/nbldpc_top.mk \
-                                              flow/top_scan_in_delay.tcl flow/top_slice_clock_delay.tcl flow/top_cts_repair.tcl \
+                                              flow/top_scan_in_delay.tcl flow/cts_macro_clocks.tcl \
+                                              flow/top_slice_clock_delay.tcl flow/top_cts_repair.tcl \
                                               flow/top_report.tcl)
 	$(TOP_FLOW) do-cts
 	$(call top_report,$@,cts)
@@ -241,7 +243,7 @@ TOP_ECO_LANDING := CLOCK_LANDING_PORTS="clk_core clk_framer" CLOCK_LANDING_LAYER
                    CLOCK_LANDING_ROUNDS=20 CLOCK_LANDING_FREEZE=20 CLOCK_LANDING_MOVE_FROM=5 \
                    CLOCK_LANDING_MOVE_LIMIT=4 CLOCK_LANDING_PAD=2 CLOCK_LANDING_MACRO_GAP=2 CLOCK_LANDING_MACRO_CLEAR=1.5 \
                    CLOCK_LANDING_REACH=20 \
-                   ROUTE_CLOSURE_PASSES=3 ROUTE_SETUP_MARGIN=0.05 ROUTE_HOLD_MARGIN=0.05 \
+                   ROUTE_CLOSURE_PASSES=3 ROUTE_SETUP_MARGIN=0.05 ROUTE_HOLD_MARGIN=0.05 ANTENNA_RATIO_MARGIN=15 \
                    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 
 top-eco: $(TOP_ECO_FINAL_DB)
@@ -256,7 +258,7 @@ $(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl too
 	mkdir -p $(@D) $(TOP_BUILD)/reports/eco
 	-LAYOUT_DB=$< REPORT_DIR=$(TOP_BUILD)/reports/routed \
 	    $(call layout_script,flow/top_clock_check.tcl,$(TOP_BUILD)/clock_check_routed.log)
-	GRADE_DIR=$(GRADE_DIR) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+	NBLDPC_CORE_PERIOD=$(LAYOUT_PERIOD) GRADE_DIR=$(GRADE_DIR) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
 	    LAYOUT_DB=$< LAYOUT_SDC=$(TOP_FLOW_SDC) ECO_DB=$@.part ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
 	    ECO_CLOCK_REPORT=$(TOP_BUILD)/reports/routed/clock_trunks.rpt ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	    ECO_ROUTE_TCL=tools/top_eco_clock_layers.tcl \

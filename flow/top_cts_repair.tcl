@@ -11,6 +11,20 @@ source [file join [file dirname [info script]] top_slice_clock_delay.tcl]
 set ::clock_tree_built 1
 read_sdc -mode func $::env(TOP_TIMING_SDC)
 
+source [file join [file dirname [info script]] cts_macro_clocks.tcl]
+detailed_placement
+
+# Input port nets
+# A repair once took out the buffer behind rst_framer_n and hung the
+# reset synchronizer on the port net itself. Each input's net is held
+# as placement left it, with its port buffer as the only load.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3

@@ -192,7 +192,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 64 -v
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
     incr antenna_rounds
 }

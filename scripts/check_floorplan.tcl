@@ -7,11 +7,11 @@
 # --------------------------------------------------------------
 
 # Utilization is read on the final database at 45.5 to 46.5%. The tree,
-# hold cells and repairs after placement add 2.5% to the placed cell
-# area of the release outline (2.5 to 4.9% over the outlines tried), so
-# the placed layout that CI checks gets that band divided by 1.025.
+# hold cells and repairs after placement add 3.25% to the placed cell
+# area of the release outline at 6.666 ns, so the placed layout that CI
+# checks gets that band divided by 1.0325.
 set aspect_range      {1.39 1.41}
-set utilization_bands {placed {44.4 45.4} final {45.5 46.5}}
+set utilization_bands {placed {44.1 45.0} final {45.5 46.5}}
 set utilization_range [dict get $utilization_bands $::env(FLOORPLAN_STAGE)]
 set side_gap_min      40.0
 set channel_min       40.0
