@@ -481,7 +481,9 @@ built from the RTL as it stands with bit 7 in it. The change request for release
 finished at 46% utilization of its final database on a die no larger than release 1.3's) is the
 reason that the frozen RTL changed again: the slice's combiner keeps a total and the edges' own
 vectors in place of two banks, with the function bit
-for bit that of release 1.3, as the locked testbench and its cases hold it.
+for bit that of release 1.3, as the locked testbench and its cases hold it. The change request for
+release 3.0 (a 150 MHz speed grade on a new base) changed the constraints, the clocking of the
+SRAMs and the layouts, and no RTL.
 
 =========================
 Clocks, modes and resets
@@ -489,13 +491,19 @@ Clocks, modes and resets
 
 The SDC clocks are named after their ports. They are listed in the following table.
 
-==============  ========  =================  ==========================================
-Clock           Mode      Period             Notes
-==============  ========  =================  ==========================================
-``clk_core``    func      7.35 ns (136 MHz)  the chip's sample clock
-``clk_framer``  func      20 ns (50 MHz)     asynchronous to ``clk_core``
-both            shift     40 ns (25 MHz)     driven in phase from the tester clock
-==============  ========  =================  ==========================================
+==============  ========  ==================  ==========================================
+Clock           Mode      Period              Notes
+==============  ========  ==================  ==========================================
+``clk_core``    func      7.35 ns (136 MHz)   the chip's sample clock, mission grade
+``clk_core``    func      6.666 ns (150 MHz)  150 MHz speed grade
+``clk_framer``  func      20 ns (50 MHz)      asynchronous to ``clk_core``
+both            shift     40 ns (25 MHz)      driven in phase from the tester clock
+==============  ========  ==================  ==========================================
+
+One layout of each level serves both grades. It is synthesized and laid out at 6.666 ns, and signed
+off under the mission's constraints and under the grade's, which differ only in the core period of
+the functional mode. The functional SDCs read that period from ``NBLDPC_CORE_PERIOD`` (7.35 ns
+where it is not set).
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` mode ``scan_mode`` is held
 at 1 and ``scan_en`` is free. The demodulator runs on ``clk_core`` divided by two, and the port
@@ -584,7 +592,15 @@ Final cell area of the derivation      routed trial 6 (a02)        558,470 um^2
 Slice outline (release 2.0)            A_cells / 0.46 + A_macro    1,042.88 x 1,459.52 um
 Final utilization (release 2.0)        cells / (core - macros)     45.98%
 Placed utilization (release 2.0)       cells / (core - macros)     44.85%
+Final cell area, 6.666 ns base         routed trial a5 (g01)       571,520 um^2
+Slice outline, 6.666 ns base           A_cells / 0.463 + A_macro   1,050.08 x 1,470.86 um
+Final utilization, 6.666 ns base       cells / (core - macros)     46.19%
+Placed utilization, 6.666 ns base      cells / (core - macros)     44.74%
 =====================================  ==========================  ============
+
+The base laid out at 6.666 ns for the 150 MHz grade holds about 2% more cells than release 2.0's, so
+its outline is derived at 46.3%, which keeps the die (1,544,520 um^2) within release 1.3's and the
+final database inside the band (run g01).
 
 Release 1.3's slice was sized from its placed cell area, scaled by 1.06 for the buffers that
 placement and repair add, on an outline of 1,051.52 x 1,470.86 um. Its final database holds
@@ -650,13 +666,17 @@ Output delay, ``in_ready`` (``clk_core``)     3.3 ns
 Output delay, ``out_*`` (``clk_framer``)      10 ns
 Input delay, ``out_ready`` (``clk_framer``)   10 ns
 Scan ports, shift mode                        40% of the 40 ns shift period (16 ns)
-Slice chk\_, rd\_ and wr\_ ports              50% of 7.35 ns outside the slice (3.675 ns)
-Crossings and asynchronous reset paths        ``set_max_delay`` of 7.35 ns
+Slice chk\_, rd\_ and wr\_ ports              50% of the core period outside the slice
+Crossings and asynchronous reset paths        ``set_max_delay`` of 6.666 ns at both grades
+Shift-mode core reset into the slices         2.0 ns in the top, 4.6 ns in the slice
 ============================================  ==========================================
 
 The crossing paths are the req, ack and done signals into their synchronizers, the output unit's
 reads of the hard-decision buffer and status register, and the raw resets into the synchronizers.
-They are bounded by one core period rather than declared false.
+They are bounded by one core period of the faster grade rather than declared false. In shift mode
+the core reset runs through the scan-mode bypass to every reset pin of the slices, so the top's
+layout constraints bound its share to 2.0 ns, and the slice's shift, layout and hand-off
+constraints bound the rest to 4.6 ns.
 
 SRAM read path
 --------------
@@ -675,9 +695,18 @@ Late OCV (+5%)                              5.95 ns             6.04 ns
 Capture flop setup, aged                    0.35 ns             0.35 ns
 Setup uncertainty                           0.22 ns             0.22 ns
 Margin in 7.35 ns                           0.83 ns             0.74 ns
+Margin in 6.666 ns                          0.15 ns             0.06 ns
 ==========================================  ==================  ==================
 
-No logic and no long wire can be placed between the macro and its capture flop.
+No logic and no long wire can be placed between the macro and its capture flop. At 6.666 ns the
+margin does not cover clock derate, wire or an SRAM clock that arrives after its capture flop's, so
+every SRAM read port is clocked ahead of its capture flops. After the clock tree is built, each read
+port's clock pin (the slice's A_CLK, the channel store's A_CLK) is driven through a buffer of its
+own from the tree net that arrives 0.5 ns plus that buffer's delay earlier. The port's address and
+enable inputs pay the advance out of more than 3.6 ns of setup slack, and their hold into the SRAM
+gains as much. The project's SRAM clock check measures each read port's offset to its capture flops
+(0.3 to 0.8 ns) and its read-capture, input and enable slack on the final database of each level
+under both grades.
 
 SRAM hold
 ---------
@@ -715,7 +744,8 @@ sequencer's state register). The 15 drain cycles of the variable phase cover the
 crossbar registers on both sides, the variable-node unit and the write. Between frames the sequencer
 spends one cycle finishing and then waits a few cycles in idle, because the input unit takes the
 last two beats of the next frame only after the decoded frame has released its buffer. At 3,100
-cycles the block decodes about 45 Mb/s coded.
+cycles the block decodes about 45 Mb/s coded at 136 MHz and 49.5 Mb/s at the 150 MHz grade, which
+holds only where setup is met at 6.666 ns.
 
 At LANES = 8 the check phase would take about ``256 + D`` cycles, with D = 25 + 6 = 31 its latency
 and drain, so a frame would take ``4,140 + 10 D``, about 4,450 cycles (31.3 Mb/s). That meets the
