@@ -6,3 +6,11 @@ include = ["signoff/nbldpc_slice_150.limits.toml", "signoff/nbldpc_slice.base.to
 
 [vars]
 core_period = "6.666"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# The workload runs clk_core at the grade's period.
+[power]
+workload = "test=workload +period_ns=6.666"

@@ -16,3 +16,11 @@ slice_run   = "nbldpc_slice_150"
 # left out, as a release run leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+# The workload runs clk_core at the grade's period.
+[power]
+workload = "test=workload +period_ns=6.666"
