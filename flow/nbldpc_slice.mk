@@ -99,10 +99,13 @@ export SPARE_RECORD                  = $(WORK_HOME)/spare_places.txt
 # Clock tree and repair
 # --------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the leaves of the tree too. The
-# slew aim of 0.25 ns at the aged corner keeps the register clock pins
-# within the typical corner's 150 ps.
-export CTS_ARGS               = -sink_clustering_size 8 -max_slew 0.25 -max_skew 0.15 -apply_ndr none
+# The kit's fanout limit of 8 binds the leaves of the tree too. A skew
+# limit made the tree builder fall back to a deep tree of drive-8 and
+# drive-16 buffers (14,300 to 19,300 um2 against 8,400 to 10,500 um2)
+# wherever its first tree missed the limit, which the period and the
+# outline decide from one layout to the next. Without a limit the first
+# tree stands, and the sharper slew aim of 0.20 ns keeps its skew down.
+export CTS_ARGS               = -sink_clustering_size 8 -max_slew 0.20 -max_skew 0 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export SLICE_TIMING_SDC       = $(PROJECT_ROOT)/constraints/nbldpc_slice.flow.sdc

@@ -12,7 +12,6 @@ export PLATFORM        = ihp-sg13g2
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/nbldpc_top.func.sdc
 export NBLDPC_CORE_PERIOD  = $(LAYOUT_PERIOD)
-export NBLDPC_CORE_PERIOD  = $(LAYOUT_PERIOD)
 
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM     = RM_IHPSG13_1P_256x48_c2_bm_bist
