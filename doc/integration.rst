@@ -411,6 +411,7 @@ Level             View                       Path
 ``nbldpc_slice``  Parasitics (SPEF)          ``build/nbldpc_slice/handoff/nbldpc_slice.spef``
 ``nbldpc_slice``  Constraints, func mode     ``build/nbldpc_slice/handoff/nbldpc_slice.func.sdc``
 ``nbldpc_slice``  Constraints, shift mode    ``build/nbldpc_slice/handoff/nbldpc_slice.shift.sdc``
+``nbldpc_slice``  Constraints, func 150 MHz  ``build/nbldpc_slice/handoff/nbldpc_slice.func_150.sdc``
 ``nbldpc_slice``  Spare map                  ``build/nbldpc_slice/handoff/nbldpc_slice.spares.tsv``
 ``nbldpc_top``    GDS                        ``build/nbldpc_top/handoff/nbldpc_top.gds``
 ``nbldpc_top``    LEF abstract               ``build/nbldpc_top/handoff/nbldpc_top.lef``
@@ -422,6 +423,7 @@ Level             View                       Path
 ``nbldpc_top``    Parasitics (SPEF)          ``build/nbldpc_top/handoff/nbldpc_top.spef``
 ``nbldpc_top``    Constraints, func mode     ``build/nbldpc_top/handoff/nbldpc_top.func.sdc``
 ``nbldpc_top``    Constraints, shift mode    ``build/nbldpc_top/handoff/nbldpc_top.shift.sdc``
+``nbldpc_top``    Constraints, func 150 MHz  ``build/nbldpc_top/handoff/nbldpc_top.func_150.sdc``
 ``nbldpc_top``    Spare map                  ``build/nbldpc_top/handoff/nbldpc_top.spares.tsv``
 ================  =========================  ====================================================================
 
@@ -429,3 +431,6 @@ The corners are the aged slow corner (``aged_slow_1p08V_125C``), the typical cor
 (``typ_1p20V_25C``) and the fast corner (``fast_1p32V_m40C``). The SRAM macros inside the block
 are the kit's own. The kit gives its SRAMs' fast views at 1.32 V and -55 C only, so at the fast
 corner the SRAMs are timed at -55 C and the standard cells at -40 C.
+
+The ``func_150`` SDC times the block at the 150 MHz grade's core period of 6.666 ns, and the
+Liberty views serve both grades.

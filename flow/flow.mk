@@ -271,6 +271,20 @@ $(SLICE_FINAL_DEF): $(SLICE_FINAL_DB) $(call content,$(SLICE_STAMPS),flow/route_
 # Slice GDS, hand-off views and picture
 # --------------------------------------------------------------
 
+# Modes of the stand-alone SDCs. The func_150 one is the functional SDC
+# at the 150 MHz grade's core period.
+HANDOFF_MODES := func shift func_150
+
+# $(call mode_sdc,DESIGN)
+# Sets sdc to the project's SDC of the mode in $mode and period to the
+# env arguments of its session. Every mode but func_150 unsets
+# NBLDPC_CORE_PERIOD, so that a caller's shell that sets it can't move
+# the mission's clock.
+mode_sdc = case $$mode in \
+               func_150) sdc=constraints/$(1).func.sdc; period="NBLDPC_CORE_PERIOD=$(GRADE_PERIOD)" ;; \
+               *)        sdc=constraints/$(1).$$mode.sdc; period="-u NBLDPC_CORE_PERIOD" ;; \
+           esac
+
 SLICE_VIEWS     := $(SLICE_BUILD)/views
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/nbldpc_slice.lef
 SLICE_PICTURE   := doc/images/nbldpc_slice.png
@@ -279,7 +293,7 @@ SLICE_VIEW_LIBS_aged_slow_1p08V_125C := $(AGED_CELLS) $(AGED_EDGE_SRAM)
 SLICE_VIEW_LIBS_typ_1p20V_25C        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_SRAM_LIB)_typ_1p20V_25C.lib
 SLICE_VIEW_LIBS_fast_1p32V_m40C      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM_LIB)_fast_1p32V_m55C.lib
 SLICE_CORNERS   := aged_slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SLICE_VIEW_FILES := $(SLICE_VIEW_LEF) $(addprefix $(SLICE_VIEWS)/nbldpc_slice,.v .pg.v .spef .block .func.sdc .shift.sdc) \
+SLICE_VIEW_FILES := $(SLICE_VIEW_LEF) $(addprefix $(SLICE_VIEWS)/nbldpc_slice,.v .pg.v .spef .block $(HANDOFF_MODES:%=.%.sdc)) \
                     $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/nbldpc_slice_$(corner).lib)
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -295,15 +309,19 @@ slice-views: $(SLICE_VIEW_LEF)
 
 # The netlists and parasitics come from the final database. Each mode's
 # stand-alone SDC is resolved on it at the aged slow corner, and every
-# corner's timing view is written from the functional one.
+# corner's timing view is written from the mission's functional one.
+# The core period enters no arc of a timing view. Written from the
+# grade's SDC instead, the slice's typical view differs by rounding
+# alone, 0.00001 ns in one clk_core pulse width.
 $(SLICE_VIEW_LEF): $(SLICE_FINAL_DB) $(call content,$(SLICE_STAMPS),$(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) flow/handoff_netlist.tcl \
                                                      flow/handoff_sdc.tcl flow/views_slice.tcl)
 	rm -f $(SLICE_VIEW_FILES) $@.part
 	mkdir -p $(SLICE_VIEWS)
 	LAYOUT_DB=$(SLICE_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(SLICE_VIEWS) \
 	    $(call layout_script,flow/handoff_netlist.tcl,$(SLICE_VIEWS)/netlist.log)
-	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_slice.$$mode.sdc \
+	for mode in $(HANDOFF_MODES); do \
+	    $(call mode_sdc,nbldpc_slice); \
+	    env $$period HANDOFF_MODE=$$mode PROJECT_SDC=$$sdc \
 	    HANDOFF_SDC=$(SLICE_VIEWS)/nbldpc_slice.$$mode.sdc VIEW_LIBS="$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C)" \
 	    LAYOUT_DB=$(SLICE_FINAL_DB) VIEW_SPEF=$(SLICE_VIEWS)/nbldpc_slice.spef \
 	    $(call layout_script,flow/handoff_sdc.tcl,$(SLICE_VIEWS)/sdc_$$mode.log); \

@@ -62,10 +62,12 @@ check_spares = SPARE_MAP=$(1) CHECK_NETLIST=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$
                $(call layout_script,flow/handoff_check_spares.tcl,$(6)); \
                tail -1 $(6); $(call read_clean,$(6))
 
-# $(call check_sdc,ROLE,SDC,LIBRARIES,VIEWS_STEM,BLOCK,DIR,LOG)
+# $(call check_sdc,ROLE,SDC,LIBRARIES,VIEWS_STEM,BLOCK,DIR,LOG[,PERIOD])
 # The reference role times the project's SDC and keeps its measures in
-# DIR, which the hand-off role then compares.
-check_sdc = CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).v CHECK_SPEF=$(4).spef \
+# DIR, which the hand-off role then compares. PERIOD gives the env
+# arguments for NBLDPC_CORE_PERIOD, which is unset without them. The
+# hand-off role is run without it, so its SDC must carry the period.
+check_sdc = env $(or $(8),-u NBLDPC_CORE_PERIOD) CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).v CHECK_SPEF=$(4).spef \
             BLOCK_FILE=$(5) CHECK_DIR=$(6) CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
             $(call layout_script,flow/handoff_check_sdc.tcl,$(7)); \
             tail -1 $(7); $(call read_clean,$(7))
@@ -80,12 +82,12 @@ check_sdc = CHECK_ROLE=$(1) CHECK_SDC=$(2) CHECK_LIBS="$(3)" CHECK_NETLIST=$(4).
 # and each is read back by the tool that takes it in.
 define handoff
 rm -rf $(4) $(5)
-mkdir -p $(4) $(5)/func $(5)/shift
-cp $(foreach suffix,.lef .v .pg.v .spef .func.sdc .shift.sdc $(foreach corner,$(7),_$(corner).lib),$(2)/$(1)$(suffix)) $(4)/
+mkdir -p $(4) $(addprefix $(5)/,$(HANDOFF_MODES))
+cp $(foreach suffix,.lef .v .pg.v .spef $(HANDOFF_MODES:%=.%.sdc) $(foreach corner,$(7),_$(corner).lib),$(2)/$(1)$(suffix)) $(4)/
 cp $(3) $(4)/$(1).gds
 LAYOUT_DB=$(9) SPARE_MAP=$(4)/$(1).spares.tsv SPARE_USED=$(10) $(call layout_script,flow/handoff_spare_map.tcl,$(5)/spare_map.log)
 missing=; \
-for file in $(foreach suffix,.gds .lef .v .pg.v .spef .func.sdc .shift.sdc .spares.tsv $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
+for file in $(foreach suffix,.gds .lef .v .pg.v .spef $(HANDOFF_MODES:%=.%.sdc) .spares.tsv $(foreach corner,$(7),_$(corner).lib),$(4)/$(1)$(suffix)); do \
     test -s $$file || missing="$$missing $$file"; \
 done; \
 if [ -n "$$missing" ]; then echo "FAIL hand-off files missing:$$missing"; exit 1; fi
@@ -96,8 +98,9 @@ $(call check_spares,$(4)/$(1).spares.tsv,$(4)/$(1).v,$(8),$(6),$(2)/$(1).block,$
 for corner in $(7); do \
     $(call check_lib,$(4)/$(1)_$$corner.lib,$$corner,$(2)/$(1).block,$(4)/$(1).func.sdc,$(5)/lib_$$corner.log); \
 done
-for mode in func shift; do \
-    $(call check_sdc,reference,constraints/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/reference.log); \
+for mode in $(HANDOFF_MODES); do \
+    $(call mode_sdc,$(1)); \
+    $(call check_sdc,reference,$$sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/reference.log,$$period); \
     $(call check_sdc,handoff,$(4)/$(1).$$mode.sdc,$(6),$(4)/$(1),$(2)/$(1).block,$(5)/$$mode,$(5)/$$mode/handoff.log); \
 done
 grep -h -E '^(PASS|FAIL) ' $(5)/gds.log $(5)/lef.log $(5)/netlist.log $(5)/spares.log $(5)/lib_*.log $(5)/*/handoff.log > $(5)/summary.txt.part
@@ -119,9 +122,10 @@ $(TOP_HANDOFF_CHECK)/summary.txt: $(TOP_VIEW_LEF) $(TOP_FINAL_GDS) $(call conten
 # --------------------------------------------------------------
 
 # The slice's functional SDC as the views once carried it, still
-# sourcing the sign-off helper, a Liberty view cut short, a spare map
-# that lacks one spare flop and one that marks an idle spare as used
-# with no used list. Each read-back must fail, with its own reason.
+# sourcing the sign-off helper, the mission's functional SDC in place of
+# the grade's, a Liberty view cut short, a spare map that lacks one
+# spare flop and one that marks an idle spare as used with no used list.
+# Each read-back must fail, with its own reason.
 HANDOFF_BAD_SDC := tests/cases/handoff_bad_sdc/nbldpc_slice.func.sdc
 HANDOFF_BAD_LIB := tests/cases/handoff_bad_liberty/cut_short.awk
 
@@ -133,6 +137,12 @@ handoff-fails: $(SLICE_VIEW_LEF) $(HANDOFF_SCRIPTS) $(HANDOFF_BAD_SDC) $(HANDOFF
 	    echo "FAIL handoff-fails: the SDC that sources the helper was passed"; exit 1; \
 	fi
 	grep -E '^FAIL .*(stands alone|read, error)' $(HANDOFF_FAILS)/sdc/handoff.log
+	mkdir -p $(HANDOFF_FAILS)/sdc_150
+	$(call check_sdc,reference,$(SLICE_FUNC_SDC),$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice,$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/sdc_150,$(HANDOFF_FAILS)/sdc_150/reference.log,NBLDPC_CORE_PERIOD=$(GRADE_PERIOD))
+	if ( $(call check_sdc,handoff,$(SLICE_VIEWS)/nbldpc_slice.func.sdc,$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_VIEWS)/nbldpc_slice,$(SLICE_VIEWS)/nbldpc_slice.block,$(HANDOFF_FAILS)/sdc_150,$(HANDOFF_FAILS)/sdc_150/handoff.log) ) > /dev/null; then \
+	    echo "FAIL handoff-fails: the mission's functional SDC was passed as the grade's"; exit 1; \
+	fi
+	grep -E '^    clock clk_core: period 6\.666000 .* against period 7\.350000 ' $(HANDOFF_FAILS)/sdc_150/handoff.log
 	awk -f $(HANDOFF_BAD_LIB) $(SLICE_VIEWS)/nbldpc_slice_typ_1p20V_25C.lib > $(HANDOFF_FAILS)/nbldpc_slice_typ_1p20V_25C.lib
 	if ( $(call check_lib,$(HANDOFF_FAILS)/nbldpc_slice_typ_1p20V_25C.lib,typ_1p20V_25C,$(SLICE_VIEWS)/nbldpc_slice.block,$(SLICE_VIEWS)/nbldpc_slice.func.sdc,$(HANDOFF_FAILS)/lib.log) ) > /dev/null; then \
 	    echo "FAIL handoff-fails: the Liberty view cut short was passed"; exit 1; \
@@ -152,4 +162,4 @@ handoff-fails: $(SLICE_VIEW_LEF) $(HANDOFF_SCRIPTS) $(HANDOFF_BAD_SDC) $(HANDOFF
 	fi
 	grep -E '^FAIL spare use marks as in the used list of 0, differing: spare_00_nand0$$' $(HANDOFF_FAILS)/marked/spares.log
 	grep -E '^FAIL spare use marks as in the netlist, differing: spare_00_nand0$$' $(HANDOFF_FAILS)/marked/spares.log
-	echo "PASS handoff-fails: all four bad inputs were refused"
+	echo "PASS handoff-fails: all five bad inputs were refused"

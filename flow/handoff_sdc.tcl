@@ -78,6 +78,9 @@ set header [list \
     "# routed block, with propagated clocks and the extracted parasitics." \
     "# A port delay with -reference_pin counts from the clock arrival at" \
     "# that register clock pin."]
+if {[info exists ::env(NBLDPC_CORE_PERIOD)]} {
+    lappend header "#" "# The project's SDC was read with NBLDPC_CORE_PERIOD=$::env(NBLDPC_CORE_PERIOD) (ns)."
+}
 if {[llength $drivers]} {
     lappend header \
         "#" \

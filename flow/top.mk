@@ -344,7 +344,7 @@ top-clock-slew: $(TOP_FINAL_DEF)
 
 TOP_VIEWS      := $(TOP_BUILD)/views
 TOP_VIEW_LEF   := $(TOP_VIEWS)/nbldpc_top.lef
-TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(addprefix $(TOP_VIEWS)/nbldpc_top,.v .pg.v .spef .block .func.sdc .shift.sdc) \
+TOP_VIEW_FILES := $(TOP_VIEW_LEF) $(addprefix $(TOP_VIEWS)/nbldpc_top,.v .pg.v .spef .block $(HANDOFF_MODES:%=.%.sdc)) \
                   $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEWS)/nbldpc_top_$(corner).lib)
 
 top-views: $(TOP_VIEW_LEF)
@@ -352,7 +352,7 @@ top-views: $(TOP_VIEW_LEF)
 # The views come from the database after the ECO, as at the slice: the
 # netlists and parasitics from the database itself, each mode's
 # stand-alone SDC resolved on it at the aged slow corner, and every
-# corner's timing view from the functional one.
+# corner's timing view from the mission's functional one.
 $(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SLICE_VIEW_LEF) \
                                                     $(SLICE_TIMING_VIEWS) flow/handoff_netlist.tcl flow/handoff_sdc.tcl \
                                                     flow/views_top.tcl)
@@ -360,8 +360,9 @@ $(TOP_VIEW_LEF): $(TOP_ECO_FINAL_DB) $(call content,$(TOP_STAMPS),$(TOP_FUNC_SDC
 	mkdir -p $(TOP_VIEWS)
 	LAYOUT_DB=$(TOP_ECO_FINAL_DB) RCX_RULES=$(EXTRACTION_RULES) VIEW_DIR=$(TOP_VIEWS) \
 	    $(call layout_script,flow/handoff_netlist.tcl,$(TOP_VIEWS)/netlist.log)
-	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode PROJECT_SDC=constraints/nbldpc_top.$$mode.sdc \
+	for mode in $(HANDOFF_MODES); do \
+	    $(call mode_sdc,nbldpc_top); \
+	    env $$period HANDOFF_MODE=$$mode PROJECT_SDC=$$sdc \
 	    HANDOFF_SDC=$(TOP_VIEWS)/nbldpc_top.$$mode.sdc VIEW_LIBS="$(TOP_VIEW_LIBS_aged_slow_1p08V_125C)" \
 	    LAYOUT_DB=$(TOP_ECO_FINAL_DB) VIEW_SPEF=$(TOP_VIEWS)/nbldpc_top.spef \
 	    $(call layout_script,flow/handoff_sdc.tcl,$(TOP_VIEWS)/sdc_$$mode.log); \

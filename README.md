@@ -220,8 +220,11 @@ standing for nbldpc_slice or nbldpc_top.
 | LEVEL.pg.v | final netlist with supply pins | layout tool |
 | LEVEL.spef | parasitics extracted from the final database | timing tool |
 | LEVEL.func.sdc, LEVEL.shift.sdc | stand-alone constraints of each mode | timing tool |
+| LEVEL.func_150.sdc | stand-alone functional constraints at the 150 MHz grade's core period | timing tool |
 | LEVEL.spares.tsv | spare map: instance, cell, lower-left corner in um, orientation and use of every spare cell | layout tool, against LEVEL.v and the used list (empty on a new base) |
 
+The grade's SDC is written from the functional one with NBLDPC_CORE_PERIOD=6.666, and the timing
+views serve both grades.
 The SDCs source no file. Their port budgets are numbers against the register clock pin at the
 block's own mean clock arrival, and they set no driving cell (the block was closed with
 sg13g2_buf_4 on every input). The grade script is grade/grade.py (`make grade` builds the aged
