@@ -470,7 +470,21 @@ arguments = parser.parse_args()
 
 build = arguments.build
 runs = {"nbldpc_slice": arguments.slice_run, "nbldpc_top": arguments.top_run}
-command = " ".join(["python3", "scripts/integration_figures.py"] + sys.argv[1:])
+# The command is recorded without the build folder, which names a folder
+# of the build machine.
+recorded = []
+skip = False
+for word in sys.argv[1:]:
+    if skip:
+        skip = False
+        continue
+    if word == "--build":
+        skip = True
+        continue
+    if word.startswith("--build="):
+        continue
+    recorded.append(word)
+command = " ".join(["python3", "scripts/integration_figures.py"] + recorded)
 
 try:
     # Runs and reports
