@@ -6,9 +6,10 @@
 # which leaves almost nothing of a 6.666 ns period once the capture
 # register's setup and the uncertainty are paid. Each read port's clock
 # pin is therefore taken off its leaf net and driven by a buffer of its
-# own from the tree net that arrives MACRO_CLOCK_ADVANCE earlier, less
-# the new buffer's delay. The tree builder would instead delay every
-# register to make room, which costs area and on-chip variation.
+# own from the tree net that arrives MACRO_CLOCK_ADVANCE ahead of the
+# capture registers, less the new buffer's delay. The tree builder
+# would instead delay every register to make room, which costs area and
+# on-chip variation.
 set advance     $::env(MACRO_CLOCK_ADVANCE)
 set buffer_cell $::env(MACRO_CLOCK_BUFFER)
 set block       [ord::get_db_block]
@@ -37,7 +38,19 @@ foreach pin [get_pins -quiet $::env(MACRO_CLOCK_PINS)] {
     set clock_iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set leaf [$clock_iterm getNet]
     set arrival [pin_arrival $clock_iterm]
-    set target [expr {$arrival - $advance - $::env(MACRO_CLOCK_BUFFER_DELAY)}]
+
+    # The advance counts from the mean clock arrival of the registers that
+    # capture the port's read data, which clock gates often put ahead of
+    # the tree's other leaves.
+    set port [string index [[$clock_iterm getMTerm] getName] 0]
+    set ends [find_timing_paths -from $pin -through [get_pins $inst_name/${port}_DOUT*] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set captures [lmap end $ends { expr {[$end target_clk_delay] * 1e9} }]
+    if {![llength $captures]} {
+        utl::error FLW 989 "No register captures the read data of $inst_name."
+    }
+    set capture [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+    set target [expr {$capture - $advance - $::env(MACRO_CLOCK_BUFFER_DELAY)}]
 
     # Walk up the tree to the latest net that arrives by the target and
     # has room for one more load. Only buffers are walked, so that an
@@ -87,8 +100,9 @@ foreach pin [get_pins -quiet $::env(MACRO_CLOCK_PINS)] {
     }
     $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "macro clock: %s/%s from %s (%.3f ns) for %.3f ns, was %s" $inst_name [[$clock_iterm getMTerm] getName] \
-        [$source getName] [pin_arrival [net_driver $source]] $arrival [$leaf getName]]
+    puts [format "macro clock: %s/%s from %s (%.3f ns) for %.3f ns, capture registers at %.3f ns, was %s" \
+        $inst_name [[$clock_iterm getMTerm] getName] [$source getName] [pin_arrival [net_driver $source]] $arrival \
+        $capture [$leaf getName]]
     incr moved
 
     # A leaf buffer left without loads goes, with its net, and so on up
