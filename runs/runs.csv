@@ -86,3 +86,18 @@ s42,nbldpc_top,sign-off PASS (release 2.0 build of 6c37a9f),0.181,0.00,0.094,,0,
 s43,nbldpc_slice,sign-off PASS (--release on the release 2.0 build),0.428,0.00,0.075,,0,556417,45.98,a02_new_base.rst
 s44,nbldpc_top,sign-off PASS (--release on the release 2.0 build),0.181,0.00,0.094,,0,635751,,a02_new_base.rst
 s45,nbldpc_top,extra DRC rules on release 2.0's top GDS (862 rules; drc only),,,,,0,,,a02_new_base.rst
+g01,nbldpc_slice,release 2.0's final database timed at 6.666 ns (grade configuration; timing only),-0.256,-24.05,0.075,,,556417,45.98,g01_speed_grade.rst
+g01,nbldpc_top,release 2.0's final database timed at 6.666 ns (grade configuration; timing only),-0.503,-8.49,0.094,,,635751,,g01_speed_grade.rst
+g01-a1,nbldpc_slice,layout at 6.666 ns; SRAM pins' latency built by the tree builder; timing only at 6.666 ns,0.205,0.00,0.076,,,590542,48.9,g01_speed_grade.rst
+g01-a2,nbldpc_slice,layout; synthesis at 6.666 ns as well (flow's report),0.298,0.00,0.044,,,579420,47.9,g01_speed_grade.rst
+g01-a3,nbldpc_slice,layout; SRAM read ports hung on an earlier tree net; timing only at 6.666 ns,0.232,0.00,0.051,,,574769,47.6,g01_speed_grade.rst
+g01-a4,nbldpc_top,layout with the a3 slice; timing only at 6.666 ns (port_buffers failed),0.158,0.00,0.082,,,628650,,g01_speed_grade.rst
+g01-a5,nbldpc_slice,layout; repair gives slack back as area (flow's report),0.199,0.00,0.099,,,571520,47.3,g01_speed_grade.rst
+g01-t1,nbldpc_slice,layout on the derived outline; timing only at 6.666 ns,0.149,0.00,0.096,,,568609,46.19,g01_speed_grade.rst
+g01-t1,nbldpc_top,layout with the t1 slice; timing only at 6.666 ns,0.068,0.00,0.051,,,624511,,g01_speed_grade.rst
+g01-t2,nbldpc_slice,layout with the tree builder's skew limit off (flow's report; SRAM clock check failed 2 ports at 0.22 ns),0.151,0.00,0.095,,,568974,46.22,g01_speed_grade.rst
+g01-t2,nbldpc_top,layout with the t2 slice; timing only at 6.666 ns,0.203,0.00,0.002,,,629551,,g01_speed_grade.rst
+s46,nbldpc_slice,sign-off PASS (development build of cbfc6e4; mission configuration),0.848,0.00,0.077,,0,571919,46.4,g01_speed_grade.rst
+s47,nbldpc_slice_150,sign-off PASS (development build of cbfc6e4; 150 MHz grade),0.183,0.00,0.077,,0,571919,46.4,g01_speed_grade.rst
+s48,nbldpc_top,sign-off PASS (development build of cbfc6e4; mission configuration),0.549,0.00,0.088,,0,636320,,g01_speed_grade.rst
+s49,nbldpc_top_150,sign-off PASS (development build of cbfc6e4; 150 MHz grade),0.077,0.00,0.088,,0,636320,,g01_speed_grade.rst
