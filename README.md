@@ -13,9 +13,11 @@ levels whose one layout per level serves the mission's 136 MHz part and the grad
 the release until then, built from its own commit. Each level now has two sign-off configurations
 on the same build: the mission's (`signoff/nbldpc_slice.toml`, `signoff/nbldpc_top.toml`, limits
 unchanged) and the grade's (`signoff/nbldpc_slice_150.toml`, `signoff/nbldpc_top_150.toml`, clk_core
-at 6.666 ns in functional mode). Crossings and asynchronous resets are bounded by 6.666 ns at both
-grades, and the shift-mode core reset into the slices is split 2.0 ns in the top and 4.6 ns in the
-slice. Items that fail under the grade's configurations stand in signoff/pending with their figures.
+at 6.666 ns in functional mode). Main's new base passes all four configurations on a development
+build (s46 to s49, commit cbfc6e4), as the first table below gives; release 3.0 itself, a clean build
+with the release runs and the decks on its GDS, is not built yet. Items that fail under the grade's
+configurations would stand in signoff/pending with their figures; none does. The measurement of
+release 2.0 at 6.666 ns, the attempts and the clock-tree trials are in run g01.
 
 **Release 2.0** is commit 6c37a9f, built from a clean checkout with an empty build folder by `make
 signoff` (32 of 32 steps, 46.8 min) and `make handoff` (69 of 69 read-back items at each level),
@@ -66,14 +68,47 @@ failing test or a change request. A change to a released base is made by a metal
 its spare cells, as release 1.3 was (integration datasheet, section on spare cells and metal-only
 changes), and release 2.0 is a new base.
 
-## Targets and results
+## Main: the new base at both grades
 
-The table gives each target with the figure measured at each level. Every figure comes from the
-release build of commit 6c37a9f: the whole sign-off runs s41 (slice) and s42 (top) of `make
+The base on main is synthesized and laid out at 6.666 ns. Each SRAM read port is clocked about
+0.5 ns ahead of the registers that capture its data, the slice's clock tree is built without a skew
+limit so that it keeps one shallow form, the repairs give slack beyond their margins back as area,
+and every antenna is repaired 15% below the kit's ratio. The table gives each target with the figure
+of the development build of commit cbfc6e4: the whole sign-off runs s46 to s49 under the mission's
+(Slice, Top) and the grade's configurations (150 MHz columns), and, in the rows marked "own", the
+project's own checks on those layouts. Where a figure does not depend on the period, the 150 MHz
+column says "same".
+
+| Target | Limit | Slice | Top | Slice, 150 MHz | Top, 150 MHz | Source |
+|---|---|---|---|---|---|---|
+| Setup slack, aged slow corner, func | >= 0 ns | +0.848 ns | +0.549 ns | +0.183 ns | +0.077 ns | sign-off |
+| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +1.274 ns (4.6 ns share) | +3.508 ns | same | same | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.229 / +0.077 ns | +0.252 / +0.088 ns | same | same | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.625 ns, hold +0.051 ns (worst of both modes and three corners; every routed net annotated) | n/a | setup +0.076 ns, hold +0.051 ns (func, three corners) | own, flat-timing |
+| SRAM read ports clocked ahead of their capture registers | 0.3 to 0.8 ns, read slack >= 0 | 3 ports, 0.326 to 0.418 ns, read slack +1.25 ns or more | 4 ports, 0.499 to 0.665 ns, read slack +1.54 ns or more | read slack +0.563 ns or more | read slack +0.859 ns or more | own, macro-clock |
+| Clock nets above the leaves on their layers at double width | no exception | met: 205 of 205 nets | met: 443 of 443 nets | same | same | own, clock-layers |
+| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.036% | 0.576% | 0.040% | 0.632% | sign-off |
+| DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | same | same | sign-off |
+| Utilization, final database (placed) | 45.5 to 46.5% (44.1 to 45.0%) | 46.41% (571,266 um2 in 1,230,978 um2); placed 44.74% | n/a | same | n/a | own, floorplan |
+| Die area | at most 1,546,700 um2 slice, top 2:1 | 1,050.08 x 1,470.86 um (1,544,521 um2, 1.5% above release 2.0) | 4,360.80 x 2,179.80 um (9,505,672 um2), 2.001 | same | same | sign-off |
+| Cells, placed | | 36,636 | 33,585 own; 180,129 in all | same | same | sign-off |
+| Clock tree of the slice | one form | 754 cells, latency 1.77 to 1.93 ns (flow) | n/a | same | n/a | flow report |
+| Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 666 or 667 | 6 x 957 or 958 | same | same | own, floorplan |
+| Spare cells, farthest row position | 150 um slice, 200 um top | 36 clusters, 684 cells, 140.6 um | 45 clusters, 855 cells, 188.7 um | same | same | own, spares |
+| Power on the workload | | 38.8 mW | 199.9 mW | 42.4 mW | 218.6 mW | sign-off |
+| Coded rate at ten iterations (3,100 cycles) | >= 30 Mb/s, >= 49 Mb/s at 150 MHz | n/a | 44.9 Mb/s | n/a | 49.6 Mb/s | bench, goals |
+
+The strict antenna deck and the kit's extra DRC rules on the top have not been run on this base
+yet; the slice's whole runs include the extra rules. The layout pictures below are release 2.0's.
+
+## Targets and results of release 2.0
+
+The table gives each target with the figure measured at each level in release 2.0. Every figure
+comes from the release build of commit 6c37a9f: the whole sign-off runs s41 (slice) and s42 (top) of `make
 signoff` from a clean checkout, and, in the rows marked "own", the project's own checks that the
 same `make signoff` ran on those layouts. The runs are recorded in runs/ (record a02_new_base).
 
-| Target | Limit | Slice | Top | Source |
+| Target (release 2.0) | Limit | Slice | Top | Source |
 |---|---|---|---|---|
 | Setup slack, aged slow corner, func | >= 0 ns | +0.428 ns | +0.181 ns | sign-off |
 | Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +2.091 ns (4.95 ns share) | +1.229 ns | sign-off |
@@ -111,6 +146,29 @@ its final database, which missed the 46% of the floorplan targets (run a01).
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
+
+On main, the new base for release 3.0 passes all four sign-off configurations (SIGNOFF PASS in runs
+s46 to s49 of the development build of commit cbfc6e4) and every own check with its failing case:
+flat timing at 7.35 ns in both modes and at 6.666 ns in functional mode, at three corners, the SRAM
+clock check of both levels under both grades, clock skew across the boundary, IR drop summed over
+the levels for both grades, clock layers and clock slew, the floorplan and spare checks and scan
+shift of all 30 chains (29 of 29 targets, run g01). The hand-off carries the grade's functional
+SDC. Open for release 3.0:
+
+- Release 3.0 itself is not built: the clean build with `make signoff`, `make handoff` and
+  `signoff run --release` under the four configurations, the kit's extra DRC rules on the top's GDS
+  and the integration datasheet's figures from the release runs.
+- The strict antenna deck has not yet read the new base's GDS, so its bound of 180 is unproven
+  there. The route closure repairs antennas with a 15% margin.
+- Slack at 6.666 ns is thin at the top: +0.077 ns in sign-off and +0.076 ns in flat timing. No
+  register of the top was duplicated and its tree was not skewed on purpose, because the SRAM clock
+  advance alone closed the top.
+- The slice's final database reads 46.41%, near the top of its band, because its die is held within
+  release 1.3's; a layout that grows by 1,100 um2 more leaves the band.
+- Shift-mode hold at the top read +0.002 ns in one development layout (g01-t2); the tree builder's
+  first tree still moves with the period, in steps whose cause was not found (run g01).
+
+Release 2.0, as released:
 
 Both levels end SIGNOFF PASS in the release build of release 2.0, and the own checks pass: flat
 timing of the top with its slices in both modes at three corners, with every routed driver and
