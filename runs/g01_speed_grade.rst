@@ -183,9 +183,15 @@ latency of 1.77 to 1.93 ns.
   trunk nets (12 to 310 ps before repair in the tree trials). The repair
   after the tree covers it, and the SRAM clock check measures the
   offsets on the final databases.
-* Release 3.0 itself (a clean build, its release runs and the decks on
-  its GDS) is not built yet, and the strict antenna deck has not read
-  the new base's GDS.
+* Release 3.0 itself (a clean build, its release runs and the kit's
+  extra DRC rules on the top's GDS) is not built yet.
+* The strict antenna deck on the development build's GDS (14.3 min
+  slice, 39.6 min top) fails its bound of 180 at both levels: 6 markers
+  from 180 to below 200 in each report, the highest 196.131, on three
+  slice nets accumulated on Metal3 (181.0, 183.6 and 189.2 at their
+  worst layer). The router's antenna repair with a 15% margin does not
+  reach them, because the router counts a diode on these nets that the
+  strict deck does not. No marker reaches 200.
 
 7. Whole runs of the new base
 =============================

@@ -101,3 +101,5 @@ s46,nbldpc_slice,sign-off PASS (development build of cbfc6e4; mission configurat
 s47,nbldpc_slice_150,sign-off PASS (development build of cbfc6e4; 150 MHz grade),0.183,0.00,0.077,,0,571919,46.4,g01_speed_grade.rst
 s48,nbldpc_top,sign-off PASS (development build of cbfc6e4; mission configuration),0.549,0.00,0.088,,0,636320,,g01_speed_grade.rst
 s49,nbldpc_top_150,sign-off PASS (development build of cbfc6e4; 150 MHz grade),0.077,0.00,0.088,,0,636320,,g01_speed_grade.rst
+s50,nbldpc_slice,strict antenna deck on the development build's GDS (bound 180 missed: 6 markers; highest 196.131),,,,,,,,g01_speed_grade.rst
+s51,nbldpc_top,strict antenna deck on the development build's GDS (bound 180 missed: 6 markers; highest 196.131),,,,,,,,g01_speed_grade.rst

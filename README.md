@@ -98,8 +98,9 @@ column says "same".
 | Power on the workload | | 38.8 mW | 199.9 mW | 42.4 mW | 218.6 mW | sign-off |
 | Coded rate at ten iterations (3,100 cycles) | >= 30 Mb/s, >= 49 Mb/s at 150 MHz | n/a | 44.9 Mb/s | n/a | 49.6 Mb/s | bench, goals |
 
-The strict antenna deck and the kit's extra DRC rules on the top have not been run on this base
-yet; the slice's whole runs include the extra rules. The layout pictures below are release 2.0's.
+The kit's extra DRC rules ran in the slice's whole runs (no marker) and have not been run on the
+top's new GDS. The strict antenna deck misses its bound of 180 at both levels (highest 196.1, see
+below). The layout pictures below are release 2.0's.
 
 ## Targets and results of release 2.0
 
@@ -158,8 +159,11 @@ SDC. Open for release 3.0:
 - Release 3.0 itself is not built: the clean build with `make signoff`, `make handoff` and
   `signoff run --release` under the four configurations, the kit's extra DRC rules on the top's GDS
   and the integration datasheet's figures from the release runs.
-- The strict antenna deck has not yet read the new base's GDS, so its bound of 180 is unproven
-  there. The route closure repairs antennas with a 15% margin.
+- The strict antenna deck misses its bound of 180 on the new base's GDS (`make antenna-strict` on
+  the development build): each level's report holds 6 markers from 180 to below 200, the highest
+  196.1, on three slice nets of 181, 184 and 189 to 196 accumulated on Metal3. The router's repair
+  with its 15% margin does not reach them, since the router counts a diode on them that the strict
+  deck does not. No marker reaches the kit's limit of 200.
 - Slack at 6.666 ns is thin at the top: +0.077 ns in sign-off and +0.076 ns in flat timing. No
   register of the top was duplicated and its tree was not skewed on purpose, because the SRAM clock
   advance alone closed the top.
