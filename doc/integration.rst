@@ -375,9 +375,10 @@ Known limitations
 The known limitations of the design are listed in the Decoder specification, section 16. The
 following ones concern the chip.
 
-* A framer reset between the last word of a frame and the core seeing done makes the block send
-  that frame a second time, with the same frame number. The receiver can drop the duplicate by its
-  frame number.
+* A framer reset after the last word of a frame makes the block send that frame a second time,
+  with the same frame number, if the core has not yet taken done (less than one core period after
+  the last word), and otherwise once. The receiver can drop the duplicate by its frame number,
+  which equals that of the frame before it, where no core reset came between the two frames.
 * Where the router reaches clock pins it narrows clock trunks to minimum width and jogs on lower
   metal. A landing step after routing redraws these pieces at full width over via stacks and moves
   a clock cell whose landing stays blocked, or whose pin the router joined to a neighbour's below

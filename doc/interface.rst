@@ -73,7 +73,12 @@ At any other edge nothing is transferred, whatever the other signals are.
   rising edge of ``clk_core``,
 * when the four-beat staging could not hold another beat, which happens during the active cycles of
   a variable phase, in which the channel store is read in every cycle,
-* when the channel store already holds a complete next frame that has not started to decode.
+* when the channel store already holds a complete next frame that has not started to decode,
+* when the next frame has one or two beats to go and the frame in decode has not yet released its
+  buffer.
+
+In the last case the last beat of a source at full rate, or the last two of a source with gaps,
+wait until the frame in decode releases its buffer. No beat is lost.
 
 Frames
 ------
@@ -299,7 +304,8 @@ word and all 32 data words.
    * - 4, last word accepted
      - ack low, done high, req still high
      - the frame has been sent once
-     - the frame is sent a second time, with the same status word
+     - the frame is sent a second time, with the same status word, if the core has not yet taken
+       done (less than one core period after the last word), and otherwise once
      - the frame has been sent once
    * - 5, request dropped
      - req low, done high
@@ -313,10 +319,11 @@ word and all 32 data words.
      - sent once
 
 The duplicate of step 4 is a documented outcome. A receiver can discard it by its frame number,
-which equals that of the frame before it. A frame sent again after a framer reset, in step 3 or 4,
-carries the same status word, frame lost bit included, because the status register is not reset. The
-core never writes the buffer or the status register while the output unit may read them, because it
-writes only when req is low and its synchronized copies of ack and done are both low.
+which equals that of the frame before it, where no core reset came between the two frames. A frame
+sent again after a framer reset, in step 3 or 4, carries the same status word, frame lost bit
+included, because the status register is not reset. The core never writes the buffer or the status
+register while the output unit may read them, because it writes only when req is low and its
+synchronized copies of ack and done are both low.
 
 ================
 Shared resources

@@ -98,10 +98,10 @@ keep every short cycle of the check graph from carrying a low-weight codeword.
 
 The shifts and coefficients are generated with fixed seeds by the code generator of the reference
 model, which writes them to ``rtl/nbldpc_code_pkg.sv`` (``POS_COLUMN``, ``POS_SHIFT``,
-``COLUMN_ROW``, ``COLUMN_POS`` and ``EDGE_COEF``) and to the tables below. The generator fails
-unless the parity-check matrix has rank 128, no two variables share two checks, and the minimum
-distance is proven by exhaustive search. The model's encoder produces the codewords that the tests
-use.
+``COLUMN_ROW``, ``COLUMN_POS`` and ``EDGE_COEF``) and to the shift and coefficient tables of
+section 2.3. The generator fails unless the parity-check matrix has rank 128, no two variables share
+two checks, and the minimum distance is proven by exhaustive search. The model's encoder produces
+the codewords that the tests use.
 
 Code tables
 -----------
@@ -743,9 +743,9 @@ after the write edge, at which ``chk_busy`` falls (the top's copy of ``chk_busy`
 sequencer's state register). The 15 drain cycles of the variable phase cover the read latency, the
 crossbar registers on both sides, the variable-node unit and the write. Between frames the sequencer
 spends one cycle finishing and then waits a few cycles in idle, because the input unit takes the
-last two beats of the next frame only after the decoded frame has released its buffer. At 3,100
-cycles the block decodes about 45 Mb/s coded at 136 MHz and 49.5 Mb/s at the 150 MHz grade, which
-holds only where setup is met at 6.666 ns.
+last one or two beats of the next frame only after the decoded frame has released its buffer. At
+3,100 cycles the block decodes about 45 Mb/s coded at 136 MHz and 49.5 Mb/s at the 150 MHz grade,
+which holds only where setup is met at 6.666 ns.
 
 At LANES = 8 the check phase would take about ``256 + D`` cycles, with D = 25 + 6 = 31 its latency
 and drain, so a frame would take ``4,140 + 10 D``, about 4,450 cycles (31.3 Mb/s). That meets the
@@ -784,9 +784,10 @@ Transformed zero flags             Entry 0 of every normalized message is at lea
                                    test=tied have, in each slice and for every entry 1 to 15, one check
                                    whose hard decision turns on that entry's flag, and they catch a stuck
                                    bit in the zero test of slice 0 that the other frames miss.
-Duplicate frame after a            A framer reset between the last word of a frame and the core seeing done
-framer reset                       sends that frame a second time, with the same frame number (Interface
-                                   specification, section 7).
+Duplicate frame after a            A framer reset after the last word of a frame sends that frame a second
+framer reset                       time, with the same frame number, if the core has not yet taken done
+                                   (less than one core period after the last word), and otherwise once
+                                   (Interface specification, section 7).
 Clock pin access                   The router tapers clock trunks to minimum width and jogs on lower metal
                                    where they reach cell pins. A landing step after routing redraws these
                                    pieces at full width over via stacks and moves a clock cell whose

@@ -472,7 +472,7 @@ def moore_girth_limit(nodes, degree):
         girth += 1
 
 
-def write_tables_doc(shift, girth, facts, proof):
+def write_tables_doc(shift, coef, girth, facts, proof):
     limit = moore_girth_limit(CHECKS, 4)
     if girth == limit:
         girth_text = f"Its girth of {girth} is the largest that a 4-regular graph of {CHECKS} nodes can have."
@@ -484,8 +484,7 @@ def write_tables_doc(shift, girth, facts, proof):
                  "joins local check (k - s) mod 32 in each of the two block rows that hold column j, where s "
                  "is the shift of that circulant. The shifts were chosen with a fixed seed to maximize the "
                  "girth of the check graph, whose nodes are the 128 checks and whose edges are the 256 "
-                 "variables. " + girth_text + " The edge coefficients, one per edge address 4i + pos of each slice, are held in "
-                 "``EDGE_COEF`` of ``rtl/nbldpc_code_pkg.sv``.\n\n")
+                 "variables. " + girth_text + "\n\n")
     lines.append("The circulant shifts are listed in the following table. An empty cell is a zero "
                  "circulant.\n\n")
     header = "=========  " + "  ".join(["=" * 5] * COLUMNS)
@@ -497,6 +496,20 @@ def write_tables_doc(shift, girth, facts, proof):
         for j in range(COLUMNS):
             cells.append(f"{int(shift[p][j]):>5}" if p in COLUMN_ROWS[j] else "     ")
         lines.append((f"{p:<9}  " + "  ".join(cells)).rstrip() + "\n")
+    lines.append(header + "\n\n")
+
+    lines.append("The edge coefficients ``EDGE_COEF[p][a]`` of ``rtl/nbldpc_code_pkg.sv`` are listed in the "
+                 "following table, where each line holds the 16 edge addresses that start at the address given "
+                 "and each coefficient is written as the integer of its 4-bit polynomial (section 2.1).\n\n")
+    per_line = 16
+    header = "=========  =======  " + "  ".join(["==="] * per_line)
+    lines.append(header + "\n")
+    lines.append("Block row  Address  " + "  ".join(f"{'+' + str(n):>3}" for n in range(per_line)) + "\n")
+    lines.append(header + "\n")
+    for p in range(ROWS):
+        for start in range(0, 4 * Z, per_line):
+            cells = "  ".join(f"{int(value):>3}" for value in coef[p][start:start + per_line])
+            lines.append(f"{p:<9}  {start:<7}  {cells}\n")
     lines.append(header + "\n\n")
     lines.append("A check touched by the support of a codeword is touched at least twice. A minimal support "
                  "is therefore either a cycle of the check graph whose coefficient ratios multiply to 1, or a "
@@ -606,7 +619,7 @@ def main():
     ]
 
     write_package(shift, coef)
-    write_tables_doc(shift, girth, facts, proof)
+    write_tables_doc(shift, coef, girth, facts, proof)
     print(f"wrote {PACKAGE_PATH.relative_to(ROOT)} and {TABLES_DOC_PATH.relative_to(ROOT)} "
           f"in {time.time() - began:.1f} s")
 
