@@ -41,6 +41,9 @@ foreach {net leaf} [clock_tree_nets clk_core] {
 
 puts [format "Clock slew %s %s: %d pins, worst %.3f ns at %s, limit %.3f ns" \
     $::env(CLOCK_CORNER) $::env(CLOCK_MODE) $pins $worst $worst_pin $limit]
+foreach pin $over {
+    puts [format "over %s %.3f ns" $pin [get_property [get_pins $pin] slew_max]]
+}
 if {[llength $over]} {
     puts "FAIL: [llength $over] clock pins over the limit, such as [lrange $over 0 4]"
     exit 1

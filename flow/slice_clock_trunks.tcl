@@ -2,33 +2,69 @@
 # slice_clock_trunks.tcl   nets of the clock tree by level
 # ==============================================================
 
-# Walks the clock from its port through buffers, inverters and clock
-# gates, and returns each net of the tree with 1 where it reaches a
-# register or macro clock pin (a leaf net) and 0 elsewhere.
+# Walks the clock from its port through every cell that passes it on
+# (buffers, inverters, clock gates, delay cells and logic), and returns
+# each net of the tree with 1 where it reaches a register, latch or
+# SRAM clock pin (a leaf net) and 0 elsewhere. A hardened block other
+# than an SRAM builds its own tree behind its clock pin, so the net into
+# that pin lies above the leaf level and the walk ends there. A net
+# that reaches no clock pin further on is no part of the tree.
 proc clock_tree_nets {port} {
     set block [ord::get_db_block]
-    set pending [list [[$block findBTerm $port] getNet]]
-    set found {}
+    set root [[$block findBTerm $port] getNet]
+    set pending [list $root]
+    set order {}
+    set seen [dict create $root 1]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         set leaf 0
+        set sink 0
+        set next {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set name [$master getName]
-            if {[$master isBlock] || [string match sg13g2_sdf* $name] || [string match sg13g2_df* $name]} {
+            if {[$master isBlock]} {
+                set sink 1
+                if {[string match RM_IHPSG13_* $name]} {
+                    set leaf 1
+                }
+            } elseif {[regexp {^sg13g2_(s?df|dlh|dll)} $name]} {
+                set sink 1
                 set leaf 1
-            } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $name]} {
+            } else {
                 foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
+                    set onward [$output getNet]
+                    if {[$output isOutputSignal] && $onward ne "NULL" && ![dict exists $seen $onward]} {
+                        dict set seen $onward 1
+                        lappend next $onward
+                        lappend pending $onward
                     }
                 }
             }
         }
-        lappend found $net $leaf
+        lappend order $net
+        dict set leaves $net $leaf
+        dict set sinks $net $sink
+        dict set children $net $next
+    }
+
+    # Children follow their parents in the walk, so one pass from the
+    # end marks every net that reaches a clock pin.
+    foreach net [lreverse $order] {
+        foreach child [dict get $children $net] {
+            if {[dict get $sinks $child]} {
+                dict set sinks $net 1
+            }
+        }
+    }
+    set found {}
+    foreach net $order {
+        if {[dict get $sinks $net]} {
+            lappend found $net [dict get $leaves $net]
+        }
     }
     return $found
 }
@@ -44,13 +80,26 @@ proc clock_trunk_nets {port} {
     return $trunks
 }
 
-# Pin boxes of a net, each grown by the reach of a via stack.
+# Pin boxes of a net, each grown by the reach of a via stack. A
+# hardened block's pin lies under the block's obstruction on every
+# layer above it, so the stack to it stands in front of the block's
+# edge, clear of the obstruction by the rule's spacing (0.42 um on
+# Metal4 at the top), and reaches 0.5 um further there.
 proc trunk_pin_reach {net reach} {
+    set block [ord::get_db_block]
+    set block_reach [expr {$reach + round(0.5 * [$block getDbUnitsPerMicron])}]
     set boxes {}
-    foreach terminal [concat [$net getITerms] [$net getBTerms]] {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals $iterm [expr {[[[$iterm getInst] getMaster] isBlock] ? $block_reach : $reach}]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals $bterm $reach
+    }
+    foreach {terminal grow} $terminals {
         set box [$terminal getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
     return $boxes
 }

@@ -208,7 +208,8 @@ $(TOP_CTS_DB): $(TOP_PLACED) $(call content,$(TOP_STAMPS),$(TOP_FLOW_SDC) $(TOP_
 top-grt: $(TOP_GRT_DB)
 
 $(TOP_GRT_DB): $(TOP_CTS_DB) $(call content,$(TOP_STAMPS),flow/top_route_global.tcl flow/top_slice_antennas.tcl \
-                                              flow/slice_clock_trunks.tcl tools/top_route_clock_layers.tcl)
+                                              flow/slice_clock_trunks.tcl flow/top_slice_clock_entry.tcl \
+                                              tools/top_route_clock_layers.tcl)
 	$(TOP_FLOW) do-5_1_grt
 	$(call top_report,$@,grt)
 
@@ -250,7 +251,8 @@ top-eco: $(TOP_ECO_FINAL_DB)
 
 # The clock check of the routed database lists the trunk nets off their
 # rule, which the ECO routes again. Its verdict is read after the ECO.
-$(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl tools/top_eco_clock_layers.tcl \
+$(TOP_ECO_DB): $(TOP_FINAL_DB) $(call content,$(TOP_STAMPS),flow/top_eco.tcl flow/top_slice_clock_entry.tcl \
+                                                tools/top_eco_clock_layers.tcl \
                                                 flow/top_clock_check.tcl flow/clock_landing.tcl \
                                                 flow/route_closure.tcl flow/route_timing.tcl \
                                                 tools/clock_landing_check.tcl) \

@@ -204,6 +204,14 @@ while {[check_antennas] && $antenna_rounds < 3} {
 source [file join [file dirname [info script]] route_closure.tcl]
 
 # --------------------------------------------------------------
+# Slice clock entries
+# --------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_slice_clock_entry.tcl]
+land_slice_clock_entries $::env(REPORT_DIR)
+clear_slice_clock_entries
+
+# --------------------------------------------------------------
 # Fill and supplies
 # --------------------------------------------------------------
 

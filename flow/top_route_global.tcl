@@ -20,8 +20,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Clock trunks
 # --------------------------------------------------------------
 
-# Every clock net that reaches no register or macro clock pin is a
-# trunk net and gets the double-width, double-spacing rule.
+# Every clock net above the leaf level is a trunk net and gets the
+# double-width, double-spacing rule. The net into each slice's clock pin
+# is one, since the slice's own tree lies behind the pin.
 source $::env(TOP_CLOCK_RULE)
 source [file join [file dirname [info script]] slice_clock_trunks.tcl]
 
@@ -34,3 +35,6 @@ foreach net $::clock_trunks {
     assign_ndr -ndr $::clock_ndr -net [$net getName]
 }
 utl::report "Clock trunk rule $::clock_ndr on [llength $::clock_trunks] nets, layers $::clock_ndr_layers"
+
+source [file join [file dirname [info script]] top_slice_clock_entry.tcl]
+block_slice_clock_entries

@@ -41,9 +41,9 @@ if {![llength $trunks]} {
 
 # Metal off the permitted layers or below twice the minimum width
 # passes only as part of a via stack, that is over one of the net's own
-# cell or block pins, within the reach below, which covers the via
-# enclosures. The narrow tapers that the router draws beside a pin and
-# short jogs off it are faults.
+# cell pins, within the reach below, which covers the via enclosures, or
+# in front of a block pin, 0.5 um further. The narrow tapers that the
+# router draws beside a pin and short jogs off it are faults.
 set reach [expr {round(0.5 * $dbu)}]
 set report [open $report_dir/clock_layers.rpt w]
 puts $report [format "%-44s %-18s %10s %10s %9s %9s %9s" net rule wide_um stack_um narrow_um off_um rule_ok]
@@ -71,12 +71,7 @@ foreach net $trunks {
         set rule_ok [expr {$doubled == [llength $allowed]}]
     }
 
-    set pins {}
-    foreach terminal [concat [$net getITerms] [$net getBTerms]] {
-        set box [$terminal getBBox]
-        lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
+    set pins [trunk_pin_reach $net $reach]
 
     set lengths [dict create wide 0.0 stack 0.0 narrow 0.0 off 0.0]
     set wire [$net getWire]

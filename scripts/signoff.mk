@@ -7,7 +7,8 @@
 
 .PHONY: flat-timing flat-timing-fails flat-annotation-fails ir-sum ir-sum-fails clock-skew clock-skew-fails \
         slice-clock-layers top-clock-layers clock-layers-fails final-scan-sim readme-figures landing-crops signoff \
-        slice-spares top-spares spares-fails spare-pictures slice-macro-clock top-macro-clock macro-clock-fails
+        slice-spares top-spares spares-fails spare-pictures slice-macro-clock top-macro-clock macro-clock-fails \
+        top-power-sources-file top-power-sources power-sources-fails clock-slew-fails
 
 OWN_CHECKS    := build/own_checks
 MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -269,9 +270,11 @@ top-clock-layers: scripts/clock_layers.tcl
 	$(call clock_layers,top,$(TOP_ECO_FINAL_DB),Metal4 Metal5,clk_core clk_framer)
 
 # Copies of the routed slice with one trunk net on a 20 um Metal2 wire,
-# and on a 3 um taper on Metal3.
+# and on a 3 um taper on Metal3, and of the routed top with the net into
+# a slice clock pin on a 20 um Metal2 wire.
 clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_trunk/metal2_trunk.tcl \
-                    tests/cases/clock_layers_taper/taper.tcl flow/route_clock_check.tcl
+                    tests/cases/clock_layers_taper/taper.tcl flow/route_clock_check.tcl \
+                    tests/cases/clock_layers_slice_entry/slice_entry_metal2.tcl flow/top_clock_check.tcl
 	rm -rf $(OWN_CHECKS)/clock_layers_fails
 	mkdir -p $(OWN_CHECKS)/clock_layers_fails
 	LAYOUT_DB=$(SLICE_FINAL_DB) BAD_DB=$(OWN_CHECKS)/clock_layers_fails/metal2_trunk.odb \
@@ -302,7 +305,63 @@ clock-layers-fails: scripts/clock_layers.tcl tests/cases/clock_layers_metal2_tru
 	fi
 	net=$$(sed -n 's/^rerouted //p' $(OWN_CHECKS)/clock_layers_fails/taper_build.log); \
 	grep -h "^$$net .* 3\.[0-9]  OFF$$" $(OWN_CHECKS)/clock_layers_fails/taper/clock_trunks.rpt
-	@echo "PASS clock-layers-fails: the Metal2 trunk and the taper were found"
+	# The top's net into a slice clock pin lies behind a delay cell.
+	LAYOUT_DB=$(TOP_ECO_FINAL_DB) BAD_DB=$(OWN_CHECKS)/clock_layers_fails/slice_entry.odb \
+	    $(call layout_script,tests/cases/clock_layers_slice_entry/slice_entry_metal2.tcl,$(OWN_CHECKS)/clock_layers_fails/slice_entry_build.log)
+	if CLOCK_LEVEL=top LAYOUT_DB=$(OWN_CHECKS)/clock_layers_fails/slice_entry.odb CLOCK_LAYERS="Metal4 Metal5" \
+	    CLOCK_PORTS="clk_core clk_framer" REPORT_DIR=$(OWN_CHECKS)/clock_layers_fails/slice_entry \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/clock_layers.tcl \
+	    > $(OWN_CHECKS)/clock_layers_fails/slice_entry.log 2>&1; then \
+	    echo "FAIL clock-layers-fails: the Metal2 slice clock entry passed"; exit 1; \
+	fi
+	net=$$(sed -n 's/^rerouted \([^ ]*\) behind .*/\1/p' $(OWN_CHECKS)/clock_layers_fails/slice_entry_build.log); \
+	grep -h "^$$net off Metal2 20\.[0-9]" $(OWN_CHECKS)/clock_layers_fails/slice_entry/clock_layers.faults
+	if LAYOUT_DB=$(OWN_CHECKS)/clock_layers_fails/slice_entry.odb REPORT_DIR=$(OWN_CHECKS)/clock_layers_fails/slice_entry_flow \
+	    $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit flow/top_clock_check.tcl \
+	    > $(OWN_CHECKS)/clock_layers_fails/slice_entry_flow.log 2>&1; then \
+	    echo "FAIL clock-layers-fails: the flow's trunk check passed the Metal2 slice clock entry"; exit 1; \
+	fi
+	net=$$(sed -n 's/^rerouted \([^ ]*\) behind .*/\1/p' $(OWN_CHECKS)/clock_layers_fails/slice_entry_build.log); \
+	grep -h "^$$net .* OFF$$" $(OWN_CHECKS)/clock_layers_fails/slice_entry_flow/clock_trunks.rpt
+	@echo "PASS clock-layers-fails: the Metal2 trunk, the taper and the Metal2 slice clock entry were found"
+
+# --------------------------------------------------------------
+# Clock slew of the routed databases
+# --------------------------------------------------------------
+
+# Parasitics with 2 pF more on the net into u_slice0's clock pin at the
+# top, and on the net into one SRAM clock pin in the slice, must fail
+# the clock slew checks of both levels and name the pin.
+CLOCK_SLEW_CASE  := tests/cases/clock_slew_loaded_pin/load_pin.py
+CLOCK_SLEW_FAILS := $(OWN_CHECKS)/clock_slew_fails
+CLOCK_SLEW_SLICE_PIN := u_edge_store.u_edge_ram0/A_CLK
+
+CLOCK_SLEW_SCRIPT_top   := flow/top_clock_slew.tcl
+CLOCK_SLEW_SCRIPT_slice := flow/route_clock_slew.tcl
+
+# $(call clock_slew_case,LEVEL,LIBRARIES,DATABASE)
+# Reads LEVEL.spef and writes LEVEL.log in the case's folder.
+clock_slew_case = CLOCK_CORNER=aged_slow_1p08V_125C CLOCK_MODE=func CLOCK_SLEW_LIMIT=0.5 LAYOUT_LIBS="$(2)" \
+                  LAYOUT_DB=$(3) LAYOUT_SDC=constraints/nbldpc_$(1).func.sdc LAYOUT_SPEF=$(CLOCK_SLEW_FAILS)/$(1).spef \
+                  $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit $(CLOCK_SLEW_SCRIPT_$(1)) \
+                  > $(CLOCK_SLEW_FAILS)/$(1).log 2>&1
+
+clock-slew-fails: flow/route_clock_slew.tcl flow/top_clock_slew.tcl flow/slice_clock_trunks.tcl $(CLOCK_SLEW_CASE)
+	rm -rf $(CLOCK_SLEW_FAILS)
+	mkdir -p $(CLOCK_SLEW_FAILS)
+	python3 $(CLOCK_SLEW_CASE) $(TOP_ECO_RESULTS)/6_final.spef $(CLOCK_SLEW_FAILS)/top.spef u_slice0/clk_core 2.0
+	if $(call clock_slew_case,top,$(TOP_VIEW_LIBS_aged_slow_1p08V_125C),$(TOP_ECO_FINAL_DB)); then \
+	    echo "FAIL clock-slew-fails: the loaded slice clock pin passed the top's check"; exit 1; \
+	fi
+	grep -h '^over u_slice0/clk_core ' $(CLOCK_SLEW_FAILS)/top.log
+	grep -h '^FAIL: [0-9]* clock pins over the limit' $(CLOCK_SLEW_FAILS)/top.log
+	python3 $(CLOCK_SLEW_CASE) $(SLICE_VIEWS)/nbldpc_slice.spef $(CLOCK_SLEW_FAILS)/slice.spef $(CLOCK_SLEW_SLICE_PIN) 2.0
+	if $(call clock_slew_case,slice,$(SLICE_VIEW_LIBS_aged_slow_1p08V_125C),$(SLICE_FINAL_DB)); then \
+	    echo "FAIL clock-slew-fails: the loaded SRAM clock pin passed the slice's check"; exit 1; \
+	fi
+	grep -h -F 'over $(CLOCK_SLEW_SLICE_PIN) ' $(CLOCK_SLEW_FAILS)/slice.log
+	grep -h '^FAIL: [0-9]* clock pins over the limit' $(CLOCK_SLEW_FAILS)/slice.log
+	@echo "PASS clock-slew-fails: the loaded slice and SRAM clock pins were found"
 
 # --------------------------------------------------------------
 # Spare cells of the final databases
@@ -472,13 +531,13 @@ verdict = if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then result=PASS; else result=
 SIGNOFF_BUILD  := slice-views slice-gds top-gds
 SIGNOFF_CHECKS := flat-timing clock-skew ir-sum slice-macro-clock top-macro-clock slice-clock-layers top-clock-layers \
                   slice-clock-slew top-clock-slew slice-check slice-check-final top-check top-check-final slice-spares \
-                  top-spares final-scan-sim xcheck readme-figures
+                  top-spares top-power-sources final-scan-sim xcheck readme-figures
 
 # Each check above that reads the layouts is shown failing on its bad
 # input in the same run.
 SIGNOFF_TESTS  := flat-timing-fails flat-annotation-fails clock-skew-fails ir-sum-fails macro-clock-fails \
-                  clock-layers-fails spares-fails spares-used-fails spares-clock-fails top-check-floorplan-fails \
-                  check-floorplan-fails floorplan-bands-fails
+                  clock-layers-fails clock-slew-fails power-sources-fails spares-fails spares-used-fails \
+                  spares-clock-fails top-check-floorplan-fails check-floorplan-fails floorplan-bands-fails
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)
