@@ -175,6 +175,55 @@ ir-sum-fails: scripts/ir_sum.py
 	@echo "PASS ir-sum-fails: the drop over budget was found"
 
 # --------------------------------------------------------------
+# IR-drop feeds of the top
+# --------------------------------------------------------------
+
+# Sign-off feeds the top's grid at the points listed in the power
+# sources file. Its generator reads them from the final DEF's supply
+# pins, and the check holds the committed list to the DEF that is
+# signed off, so that a new outline cannot leave a feed inside the die.
+POWER_SOURCES     := signoff/nbldpc_top.power.toml
+POWER_SOURCES_DIR := $(OWN_CHECKS)/power_sources
+
+# $(call supply_pins,DEF,OUTPUT)
+supply_pins = LAYOUT_LEFS="$(TOP_CELL_LEFS)" LAYOUT_DEF=$(1) SUPPLY_PINS=$(2) \
+                  $(LAYOUT_TOOL) -no_init -threads $(OWN_THREADS) -exit scripts/supply_pins.tcl > $(2).log 2>&1 \
+                  || { tail -5 $(2).log; exit 1; }; \
+              test -s $(2) || { echo "FAIL power sources: no supply pins were written"; exit 1; }
+
+top-power-sources-file: $(TOP_FINAL_DEF) scripts/supply_pins.tcl scripts/power_sources.py
+	mkdir -p $(POWER_SOURCES_DIR)
+	$(call supply_pins,$(TOP_FINAL_DEF),$(POWER_SOURCES_DIR)/pins.txt)
+	python3 scripts/power_sources.py write --pins $(POWER_SOURCES_DIR)/pins.txt --sources $(POWER_SOURCES)
+
+top-power-sources: scripts/supply_pins.tcl scripts/power_sources.py
+	rm -rf $(POWER_SOURCES_DIR)
+	mkdir -p $(POWER_SOURCES_DIR)
+	$(call supply_pins,$(TOP_FINAL_DEF),$(POWER_SOURCES_DIR)/pins.txt)
+	python3 scripts/power_sources.py check --pins $(POWER_SOURCES_DIR)/pins.txt --sources $(POWER_SOURCES) \
+	    | tee $(POWER_SOURCES_DIR)/check.rpt
+
+# The list with one east feed moved 29.8 um into the die, where release
+# 2.0's edge stood, must fail.
+POWER_SOURCES_CASE := tests/cases/power_sources_off_edge/move_feed.py
+
+power-sources-fails: scripts/supply_pins.tcl scripts/power_sources.py $(POWER_SOURCES_CASE)
+	rm -rf $(POWER_SOURCES_DIR)_fails
+	mkdir -p $(POWER_SOURCES_DIR)_fails
+	$(call supply_pins,$(TOP_FINAL_DEF),$(POWER_SOURCES_DIR)_fails/pins.txt)
+	python3 $(POWER_SOURCES_CASE) $(POWER_SOURCES) $(POWER_SOURCES_DIR)_fails/moved.toml \
+	    | tee $(POWER_SOURCES_DIR)_fails/move.log
+	if python3 scripts/power_sources.py check --pins $(POWER_SOURCES_DIR)_fails/pins.txt \
+	    --sources $(POWER_SOURCES_DIR)_fails/moved.toml > $(POWER_SOURCES_DIR)_fails/check.log; then \
+	    echo "FAIL power-sources-fails: the feed inside the die passed"; exit 1; \
+	fi
+	feed=$$(sed -n 's/^moved VDD feed to //p' $(POWER_SOURCES_DIR)_fails/move.log); \
+	grep -h -F "fault: VDD feed on TopMetal2 at $$feed lies on no strap end of VDD" $(POWER_SOURCES_DIR)_fails/check.log
+	grep -h '^fault: VDD strap end on TopMetal2 at .* has no feed$$' $(POWER_SOURCES_DIR)_fails/check.log
+	grep -h '^FAIL power sources: 2 faults' $(POWER_SOURCES_DIR)_fails/check.log
+	@echo "PASS power-sources-fails: the feed inside the die and its unfed strap end were found"
+
+# --------------------------------------------------------------
 # SRAM clock offsets
 # --------------------------------------------------------------
 

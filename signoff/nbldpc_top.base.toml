@@ -83,87 +83,6 @@ names  = ["scan_lockup_framer"]
 reason = "lockup latch where the top's scan chain passes from the core clock to the framer clock"
 
 # --------------------------------------------------------------
-# Power feeds
-# --------------------------------------------------------------
-
-# The grid is fed where its TopMetal2 straps meet the east and west edges.
-[power]
-sources.VDD = [
-    ["TopMetal2", 1.0, 142.68],
-    ["TopMetal2", 1.0, 262.68],
-    ["TopMetal2", 1.0, 382.68],
-    ["TopMetal2", 1.0, 502.68],
-    ["TopMetal2", 1.0, 622.68],
-    ["TopMetal2", 1.0, 742.68],
-    ["TopMetal2", 1.0, 862.68],
-    ["TopMetal2", 1.0, 982.68],
-    ["TopMetal2", 1.0, 1102.68],
-    ["TopMetal2", 1.0, 1222.68],
-    ["TopMetal2", 1.0, 1342.68],
-    ["TopMetal2", 1.0, 1462.68],
-    ["TopMetal2", 1.0, 1582.68],
-    ["TopMetal2", 1.0, 1702.68],
-    ["TopMetal2", 1.0, 1822.68],
-    ["TopMetal2", 1.0, 1942.68],
-    ["TopMetal2", 1.0, 2062.68],
-    ["TopMetal2", 4331.0, 142.68],
-    ["TopMetal2", 4331.0, 262.68],
-    ["TopMetal2", 4331.0, 382.68],
-    ["TopMetal2", 4331.0, 502.68],
-    ["TopMetal2", 4331.0, 622.68],
-    ["TopMetal2", 4331.0, 742.68],
-    ["TopMetal2", 4331.0, 862.68],
-    ["TopMetal2", 4331.0, 982.68],
-    ["TopMetal2", 4331.0, 1102.68],
-    ["TopMetal2", 4331.0, 1222.68],
-    ["TopMetal2", 4331.0, 1342.68],
-    ["TopMetal2", 4331.0, 1462.68],
-    ["TopMetal2", 4331.0, 1582.68],
-    ["TopMetal2", 4331.0, 1702.68],
-    ["TopMetal2", 4331.0, 1822.68],
-    ["TopMetal2", 4331.0, 1942.68],
-    ["TopMetal2", 4331.0, 2062.68],
-]
-sources.VSS = [
-    ["TopMetal2", 1.0, 82.68],
-    ["TopMetal2", 1.0, 202.68],
-    ["TopMetal2", 1.0, 322.68],
-    ["TopMetal2", 1.0, 442.68],
-    ["TopMetal2", 1.0, 562.68],
-    ["TopMetal2", 1.0, 682.68],
-    ["TopMetal2", 1.0, 802.68],
-    ["TopMetal2", 1.0, 922.68],
-    ["TopMetal2", 1.0, 1042.68],
-    ["TopMetal2", 1.0, 1162.68],
-    ["TopMetal2", 1.0, 1282.68],
-    ["TopMetal2", 1.0, 1402.68],
-    ["TopMetal2", 1.0, 1522.68],
-    ["TopMetal2", 1.0, 1642.68],
-    ["TopMetal2", 1.0, 1762.68],
-    ["TopMetal2", 1.0, 1882.68],
-    ["TopMetal2", 1.0, 2002.68],
-    ["TopMetal2", 1.0, 2122.68],
-    ["TopMetal2", 4331.0, 82.68],
-    ["TopMetal2", 4331.0, 202.68],
-    ["TopMetal2", 4331.0, 322.68],
-    ["TopMetal2", 4331.0, 442.68],
-    ["TopMetal2", 4331.0, 562.68],
-    ["TopMetal2", 4331.0, 682.68],
-    ["TopMetal2", 4331.0, 802.68],
-    ["TopMetal2", 4331.0, 922.68],
-    ["TopMetal2", 4331.0, 1042.68],
-    ["TopMetal2", 4331.0, 1162.68],
-    ["TopMetal2", 4331.0, 1282.68],
-    ["TopMetal2", 4331.0, 1402.68],
-    ["TopMetal2", 4331.0, 1522.68],
-    ["TopMetal2", 4331.0, 1642.68],
-    ["TopMetal2", 4331.0, 1762.68],
-    ["TopMetal2", 4331.0, 1882.68],
-    ["TopMetal2", 4331.0, 2002.68],
-    ["TopMetal2", 4331.0, 2122.68],
-]
-
-# --------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------
 

@@ -2,7 +2,8 @@
 # nbldpc_top.extra.toml   decoder top with the extra rules
 # ==============================================================
 
-include = ["signoff/nbldpc_top.limits.toml", "signoff/nbldpc_top.base.toml"]
+include = ["signoff/nbldpc_top.limits.toml", "signoff/nbldpc_top.base.toml",
+           "signoff/nbldpc_top.power.toml"]
 name    = "nbldpc_top"
 
 [vars]

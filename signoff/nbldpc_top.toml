@@ -2,7 +2,8 @@
 # nbldpc_top.toml   decoder top, mission grade (136 MHz)
 # ==============================================================
 
-include = ["signoff/nbldpc_top.limits.toml", "signoff/nbldpc_top.base.toml"]
+include = ["signoff/nbldpc_top.limits.toml", "signoff/nbldpc_top.base.toml",
+           "signoff/nbldpc_top.power.toml"]
 
 [vars]
 core_period = "7.35"

@@ -2,7 +2,8 @@
 # nbldpc_top_150.toml   decoder top, 150 MHz grade
 # ==============================================================
 
-include = ["signoff/nbldpc_top_150.limits.toml", "signoff/nbldpc_top.base.toml"]
+include = ["signoff/nbldpc_top_150.limits.toml", "signoff/nbldpc_top.base.toml",
+           "signoff/nbldpc_top.power.toml"]
 
 [vars]
 core_period = "6.666"
