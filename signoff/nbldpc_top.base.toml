@@ -95,7 +95,7 @@ reason = "levels of the output hand-off, each through a two-flop synchronizer in
 scheme = "qualified"
 from   = ["u_hd_buffer.gen_pair[*].gen_index[*].even_symbol", "u_hd_buffer.gen_pair[*].gen_index[*].odd_symbol", "u_hd_buffer.status"]
 to     = ["u_output.out_data"]
-reason = "decisions and status are held unchanged from req until done, and the output unit reads them only while its synchronized req is high"
+reason = "the core writes decisions and status only while req is low and its synchronized copies of ack and done are both low, and both copies reset to 1, so the data stand still whenever the output unit reads them (in any cycle with ack high), also where a core reset drops req during the frame"
 
 [[crossing]]
 scheme = "reset"
