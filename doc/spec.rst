@@ -564,8 +564,14 @@ section 2, west to east, and scan pins on the west edge. The top routes signals 
 ``clk_core`` enters at the middle of the north edge. Its trunk runs south to a spine along the row of
 slices, which gives the four slice clock pins equal latency. The top's boundary registers are
 balanced against the slices' internal registers, using the latency in the slices' timing views,
-rather than against the slice clock pins. Clock nets above the leaf buffers use twice the minimum
-width and spacing, on Metal4 and Metal5 at the top and on Metal3 and Metal4 in the slices.
+rather than against the slice clock pins. A delay cell (``sg13g2_dlygate4sd1_1``) drives each slice
+clock pin, so that the slices' registers move toward the top's. Clock nets above the leaf buffers use
+twice the minimum width and spacing, on Metal4 and Metal5 at the top and on Metal3 and Metal4 in the
+slices. The net from each delay cell into its slice clock pin is one of them, because the slice's own
+tree lies behind the pin. That pin is on Metal2 under the slice's obstruction, so the trunk reaches
+it through a via stack in front of the slice's edge, at the lowest point where the wide Metal4 keeps
+its spacing from the slice. Metal3 is blocked beside the pin while the top is routed, so that the
+router makes no jog there.
 
 Derived outlines
 ----------------
@@ -792,9 +798,11 @@ Clock pin access                   The router tapers clock trunks to minimum wid
                                    where they reach cell pins. A landing step after routing redraws these
                                    pieces at full width over via stacks and moves a clock cell whose
                                    landing stays blocked, and every trunk net meets the rule (runs e01,
-                                   s26, s27). The step's first pass settles every trunk, but a layout
+                                   s26, s27, c04). The step's first pass settles every trunk, but a layout
                                    change can still block a landing; the flow's trunk check then stops
-                                   the build.
+                                   the build. At a slice clock pin the stack stands up to 1 um in front
+                                   of the slice's edge, which the clock-layer check allows at a block's
+                                   pin only.
 Fast-corner hold                   Hold slack at the fast corner is +0.100 ns in the slice alone and
                                    +0.056 ns in flat timing of the whole block (runs s26, s27).
 =================================  ========================================================================

@@ -103,3 +103,11 @@ s48,nbldpc_top,sign-off PASS (development build of cbfc6e4; mission configuratio
 s49,nbldpc_top_150,sign-off PASS (development build of cbfc6e4; 150 MHz grade),0.077,0.00,0.088,,0,636320,,g01_speed_grade.rst
 s50,nbldpc_slice,strict antenna deck on the development build's GDS (bound 180 missed: 6 markers; highest 196.131),,,,,,,,g01_speed_grade.rst
 s51,nbldpc_top,strict antenna deck on the development build's GDS (bound 180 missed: 6 markers; highest 196.131),,,,,,,,g01_speed_grade.rst
+c04-a1,nbldpc_top,trunk rule on the slice clock entry nets; router jogs on Metal3 at the slice clock pins (4 nets 2.5 to 3.4 um off the rule; flow's trunk check failed),,,,,,,,c04_slice_clock_entry.rst
+c04-a2,nbldpc_top,Metal3 blocked beside the slice clock pins with a 0.8 um window; stacks placed above the blockage (4 nets 2.9 to 3.7 um off the rule),,,,,,,,c04_slice_clock_entry.rst
+c04-a3,nbldpc_top,Metal3 window widened to 1.6 um; stacks still about 2 um in front of the edge (4 nets 2.3 to 2.5 um off the rule),,,,,,,,c04_slice_clock_entry.rst
+c04,nbldpc_top,stacks moved down to 0.62 um in front of the slice edge: 446 of 446 trunk nets on the rule; IR feeds at the strap ends,,,,,0,,,c04_slice_clock_entry.rst
+s52,nbldpc_slice,sign-off PASS (development build of 7cff9f5; mission configuration),0.848,0.00,0.077,,0,571924,46.4,c04_slice_clock_entry.rst
+s53,nbldpc_slice_150,sign-off PASS (development build of 7cff9f5; 150 MHz grade),0.183,0.00,0.077,,0,571924,46.4,c04_slice_clock_entry.rst
+s54,nbldpc_top,sign-off PASS (development build of 7cff9f5; mission configuration),0.520,0.00,0.077,,0,637058,,c04_slice_clock_entry.rst
+s55,nbldpc_top_150,sign-off PASS (development build of 7cff9f5; 150 MHz grade),0.110,0.00,0.077,,0,637058,,c04_slice_clock_entry.rst

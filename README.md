@@ -14,7 +14,7 @@ the release until then, built from its own commit. Each level now has two sign-o
 on the same build: the mission's (`signoff/nbldpc_slice.toml`, `signoff/nbldpc_top.toml`, limits
 unchanged) and the grade's (`signoff/nbldpc_slice_150.toml`, `signoff/nbldpc_top_150.toml`, clk_core
 at 6.666 ns in functional mode). Main's new base passes all four configurations on a development
-build (s46 to s49, commit cbfc6e4), as the first table below gives; release 3.0 itself, a clean build
+build (s52 to s55, commit 7cff9f5), as the first table below gives; release 3.0 itself, a clean build
 with the release runs and the decks on its GDS, is not built yet. Items that fail under the grade's
 configurations would stand in signoff/pending with their figures; none does. The measurement of
 release 2.0 at 6.666 ns, the attempts and the clock-tree trials are in run g01.
@@ -26,8 +26,8 @@ and every own check passing with its failing case (record runs/a02_new_base.rst)
 of both levels whose slice is finished at 45.98% utilization of its core less macros on the final
 database, inside the band of 45.5 to 46.5%, on a die 1.6% smaller than release 1.3's. It meets the
 three exit criteria and is signed off. Its layouts repeat, byte for byte in the final DEFs, those
-of the development build (outline trial 7 and runs s39 and s40). The commits after 6c37a9f change
-no layout: they add run records, documents and the integration figures.
+of the development build (outline trial 7 and runs s39 and s40). Main has changed both layouts
+since, for release 3.0, so release 2.0 is built from its own commit.
 
 **Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv held at that commit. The commits after e96b504 and before release 2.0 changed no layout: they added documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
@@ -73,34 +73,40 @@ changes), and release 2.0 is a new base.
 The base on main is synthesized and laid out at 6.666 ns. Each SRAM read port is clocked about
 0.5 ns ahead of the registers that capture its data, the slice's clock tree is built without a skew
 limit so that it keeps one shallow form, the repairs give slack beyond their margins back as area,
-and every antenna is repaired 15% below the kit's ratio. The table gives each target with the figure
-of the development build of commit cbfc6e4: the whole sign-off runs s46 to s49 under the mission's
-(Slice, Top) and the grade's configurations (150 MHz columns), and, in the rows marked "own", the
-project's own checks on those layouts. Where a figure does not depend on the period, the 150 MHz
-column says "same".
+and every antenna is repaired 15% below the kit's ratio. The net into each slice's clock pin is a
+trunk of the top, with its via stack in front of the slice's edge, and the top's IR drop is fed at
+the strap ends on both die edges. The table gives each target with the figure of the development
+build of commit 7cff9f5: the whole sign-off runs s52 to s55 under the mission's (Slice, Top) and the
+grade's configurations (150 MHz columns), and, in the rows marked "own", the project's own checks on
+those layouts (record runs/c04_slice_clock_entry.rst). Where a figure does not depend on the period,
+the 150 MHz column says "same".
 
 | Target | Limit | Slice | Top | Slice, 150 MHz | Top, 150 MHz | Source |
 |---|---|---|---|---|---|---|
-| Setup slack, aged slow corner, func | >= 0 ns | +0.848 ns | +0.549 ns | +0.183 ns | +0.077 ns | sign-off |
-| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +1.274 ns (4.6 ns share) | +3.508 ns | same | same | sign-off |
-| Hold slack, slow / fast corner | >= 0 ns | +0.229 / +0.077 ns | +0.252 / +0.088 ns | same | same | sign-off |
-| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.625 ns, hold +0.051 ns (worst of both modes and three corners; every routed net annotated) | n/a | setup +0.076 ns, hold +0.051 ns (func, three corners) | own, flat-timing |
-| SRAM read ports clocked ahead of their capture registers | 0.3 to 0.8 ns, read slack >= 0 | 3 ports, 0.326 to 0.418 ns, read slack +1.25 ns or more | 4 ports, 0.499 to 0.665 ns, read slack +1.54 ns or more | read slack +0.563 ns or more | read slack +0.859 ns or more | own, macro-clock |
-| Clock nets above the leaves on their layers at double width | no exception | met: 205 of 205 nets | met: 443 of 443 nets | same | same | own, clock-layers |
-| Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.036% | 0.576% | 0.040% | 0.632% | sign-off |
+| Setup slack, aged slow corner, func | >= 0 ns | +0.848 ns | +0.520 ns | +0.183 ns | +0.110 ns | sign-off |
+| Recovery slack of the shift-mode core reset, aged slow corner | >= 0 ns | +1.274 ns (4.6 ns share) | +3.756 ns | same | same | sign-off |
+| Hold slack, slow / fast corner | >= 0 ns | +0.229 / +0.077 ns | +0.244 / +0.077 ns | same | same | sign-off |
+| Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.583 ns, hold +0.057 ns (worst of both modes and three corners; every routed net annotated) | n/a | setup +0.110 ns, hold +0.057 ns (func, three corners) | own, flat-timing |
+| SRAM read ports clocked ahead of their capture registers | 0.3 to 0.8 ns, read slack >= 0 | 3 ports, 0.326 to 0.418 ns, read slack +1.25 ns or more | 4 ports, 0.475 to 0.640 ns, read slack +1.57 ns or more | read slack +0.563 ns or more | read slack +0.893 ns or more | own, macro-clock |
+| Clock nets above the leaves on their layers at double width | no exception | met: 205 of 205 nets | met: 446 of 446 nets, the 4 nets into the slice clock pins included | same | same | own, clock-layers |
+| Clock-tree pin slew, slow corner, every pin of the tree | <= 0.5 ns | 0.220 ns | 0.373 ns; 0.191 to 0.197 ns at the slice clock pins | same | same | own, clock-slew |
+| Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.266 ns from the mean (aged slow corner) | n/a | same | own, clock-skew |
+| Static IR drop, fed at the strap ends | 1.5% slice, 1.0% top, 2.5% summed | 0.036% | 0.588% | 0.040% | 0.644% | sign-off; own, ir-sum, power-sources |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | same | same | sign-off |
 | Utilization, final database (placed) | 45.5 to 46.5% (44.1 to 45.0%) | 46.41% (571,266 um2 in 1,230,978 um2); placed 44.74% | n/a | same | n/a | own, floorplan |
 | Die area | at most 1,546,700 um2 slice, top 2:1 | 1,050.08 x 1,470.86 um (1,544,521 um2, 1.5% above release 2.0) | 4,360.80 x 2,179.80 um (9,505,672 um2), 2.001 | same | same | sign-off |
-| Cells, placed | | 36,636 | 33,585 own; 180,129 in all | same | same | sign-off |
+| Cells, placed | | 36,636 | 33,388 own; 179,932 in all | same | same | sign-off |
 | Clock tree of the slice | one form | 754 cells, latency 1.77 to 1.93 ns (flow) | n/a | same | n/a | flow report |
 | Scan chains, longest | 6 a level, <= 1,000 flops | 6 x 666 or 667 | 6 x 957 or 958 | same | same | own, floorplan |
 | Spare cells, farthest row position | 150 um slice, 200 um top | 36 clusters, 684 cells, 140.6 um | 45 clusters, 855 cells, 188.7 um | same | same | own, spares |
-| Power on the workload | | 38.8 mW | 199.9 mW | 42.4 mW | 218.6 mW | sign-off |
+| Power on the workload | | 38.8 mW | 199.9 mW | 42.4 mW | 218.7 mW | sign-off |
 | Coded rate at ten iterations (3,100 cycles) | >= 30 Mb/s, >= 49 Mb/s at 150 MHz | n/a | 44.9 Mb/s | n/a | 49.6 Mb/s | bench, goals |
 
-The kit's extra DRC rules ran in the slice's whole runs (no marker) and have not been run on the
-top's new GDS. The strict antenna deck misses its bound of 180 at both levels (highest 196.1, see
-below). The layout pictures below are release 2.0's.
+Summed over the slice and the top, the worst rail drops 0.624% at 136 MHz and 0.684% at 150 MHz
+(own check ir-sum). The kit's extra DRC rules ran in the slice's whole runs (no marker) and have not
+been run on the top's new GDS. The strict antenna deck was last run on the GDS of commit cbfc6e4,
+and missed its bound of 180 at both levels there (highest 196.1, see below). The layout pictures below are release 2.0's;
+the new base's are doc/images/base30_nbldpc_slice.png and doc/images/base30_nbldpc_top.png.
 
 ## Targets and results of release 2.0
 
@@ -149,12 +155,13 @@ its final database, which missed the 46% of the floorplan targets (run a01).
 ## What is closed and what is open
 
 On main, the new base for release 3.0 passes all four sign-off configurations (SIGNOFF PASS in runs
-s46 to s49 of the development build of commit cbfc6e4) and every own check with its failing case:
+s52 to s55 of the development build of commit 7cff9f5) and every own check with its failing case:
 flat timing at 7.35 ns in both modes and at 6.666 ns in functional mode, at three corners, the SRAM
 clock check of both levels under both grades, clock skew across the boundary, IR drop summed over
-the levels for both grades, clock layers and clock slew, the floorplan and spare checks and scan
-shift of all 30 chains (29 of 29 targets, run g01). The hand-off carries the grade's functional
-SDC. Open for release 3.0:
+the levels for both grades with the top's feeds checked against its strap ends, clock layers and
+clock slew with the nets into the slice clock pins, the floorplan and spare checks and scan shift of
+all 30 chains (33 of 33 targets of `make signoff` after its builds and whole runs, run c04). The
+hand-off carries the grade's functional SDC. Open for release 3.0:
 
 - Release 3.0 itself is not built: the clean build with `make signoff`, `make handoff` and
   `signoff run --release` under the four configurations, the kit's extra DRC rules on the top's GDS
@@ -164,13 +171,18 @@ SDC. Open for release 3.0:
   196.1, on three slice nets of 181, 184 and 189 to 196 accumulated on Metal3. The router's repair
   with its 15% margin does not reach them, since the router counts a diode on them that the strict
   deck does not. No marker reaches the kit's limit of 200.
-- Slack at 6.666 ns is thin at the top: +0.077 ns in sign-off and +0.076 ns in flat timing. No
+- Slack at 6.666 ns is thin at the top: +0.110 ns in sign-off and in flat timing. No
   register of the top was duplicated and its tree was not skewed on purpose, because the SRAM clock
   advance alone closed the top.
 - The slice's final database reads 46.41%, near the top of its band, because its die is held within
   release 1.3's; a layout that grows by 1,100 um2 more leaves the band.
 - Shift-mode hold at the top read +0.002 ns in one development layout (g01-t2); the tree builder's
   first tree still moves with the period, in steps whose cause was not found (run g01).
+- The slice was signed off with a drive-4 buffer on its clock pin, and the top drives that pin from
+  a drive-1 delay cell at a slew of up to 0.197 ns. The top's timing and flat timing read the slices
+  at that slew, but no run judges the slice alone with it.
+- The kit's extra DRC rules and the strict antenna deck were not run on the layout of commit
+  7cff9f5.
 
 Release 2.0, as released:
 
@@ -233,9 +245,14 @@ top's ECO stage, runs the whole sign-off of both levels under the mission's and 
 configurations and then the project's own checks (flat timing at both periods, IR drop across the
 levels, clock skew across the boundary, the clock offset and read-capture slack of each SRAM, clock
 layers and clock slew, floorplan targets on the placed and the final DEFs of both levels, the spare
-checks, scan shift simulation of the final netlists, the four-state check and a comparison of this
-table with the runs), each with its failing case. `make handoff` writes the hand-off views below and
-reads each one back. `make spare-pictures` marks the spare clusters on the hand-off GDS.
+checks, the top's IR feeds against its strap ends, scan shift simulation of the final netlists, the
+four-state check and a comparison of this table with the runs), each with its failing case. `make
+handoff` writes the hand-off views below and reads each one back. `make spare-pictures` marks the
+spare clusters on the hand-off GDS.
+
+signoff/nbldpc_top.power.toml, the top's IR feeds, is generated by `make top-power-sources-file`
+from the top's final DEF. A change of the top's outline or grid needs it written again, and `make
+signoff` fails until it is.
 
 Release 1.3 and earlier are built from their own commits (`git checkout e96b504`, then `make
 signoff` and `make handoff` in an empty build folder), since their top was a metal-only change on
