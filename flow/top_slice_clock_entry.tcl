@@ -6,8 +6,8 @@
 # the slice's obstruction on every layer above it. Left alone, the
 # router reaches it from the trunk by a jog of a few um on Metal3 along
 # the slice edge. Metal3 is blocked on either side of the pin's column
-# in front of the edge, so that the trunk drops onto the pin through a
-# via stack within 1 um of it.
+# in front of the edge, so that the router runs straight out of the pin
+# on Metal2 and stacks up to the trunk in the pin's column.
 proc slice_clock_entry_boxes {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -46,12 +46,9 @@ proc block_slice_clock_entries {} {
 # The blockages go once the trunks are routed, so that the final
 # database carries none.
 proc clear_slice_clock_entries {} {
-    set block [ord::get_db_block]
-    set wanted {}
-    foreach box [slice_clock_entry_boxes] {
-        lappend wanted $box
-    }
-    set count 0
+    set block  [ord::get_db_block]
+    set wanted [slice_clock_entry_boxes]
+    set count  0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
