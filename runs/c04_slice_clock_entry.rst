@@ -99,6 +99,9 @@ One east feed moved 29.8 um       (no check)                                    
 
 Development build of commit 7cff9f5, whole runs s52 to s55. The slice
 is unchanged: its final DEF gives the same figures as runs s46 and s47.
+A second build of commit ed0c499 (comments of the entry script only) in
+an empty build folder gave final DEFs of both levels byte for byte equal
+to those signed off.
 
 =====================================  ===================  ===================
 Figure (top)                           s48 / s49 (before)   s54 / s55 (after)
