@@ -123,13 +123,16 @@ the typical corner and 0.076 to 0.079 ns at the fast corner. The IR
 drop of the top is read with the feeds at the strap ends; the worst
 VDD point is ``clkbuf_1_0__f_clk_core``.
 
-5. Not checked
-==============
+5. Not checked, and the decks
+=============================
 
 * The slice was signed off with ``sg13g2_buf_4`` driving its clock pin,
   while the top drives it from a drive-1 delay cell. The top's timing
   reads the slice's timing views with the slew that the delay cell
   gives, and flat timing reads the routed slices, but no run judges the
   slice alone at the top's input slew.
-* The kit's extra DRC rules and the strict antenna deck were not run on
-  this layout.
+* The kit's extra DRC rules ran on the top's GDS of this build alone
+  (run s56): 862 rules, no marker, 54 min. The strict antenna deck on the
+  same GDS (run s57) gives what it gave on commit cbfc6e4 (run s51): 6
+  markers from 180 to below 200, the highest 196.131, so the bound of 180
+  stays missed and no marker reaches 200. The slice's GDS is unchanged.

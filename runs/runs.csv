@@ -111,3 +111,5 @@ s52,nbldpc_slice,sign-off PASS (development build of 7cff9f5; mission configurat
 s53,nbldpc_slice_150,sign-off PASS (development build of 7cff9f5; 150 MHz grade),0.183,0.00,0.077,,0,571924,46.4,c04_slice_clock_entry.rst
 s54,nbldpc_top,sign-off PASS (development build of 7cff9f5; mission configuration),0.520,0.00,0.077,,0,637058,,c04_slice_clock_entry.rst
 s55,nbldpc_top_150,sign-off PASS (development build of 7cff9f5; 150 MHz grade),0.110,0.00,0.077,,0,637058,,c04_slice_clock_entry.rst
+s56,nbldpc_top,kit's extra DRC rules on the GDS of the development build of 7cff9f5 (862 rules; 0 markers; 54 min),,,,,0,,,c04_slice_clock_entry.rst
+s57,nbldpc_top,strict antenna deck on the GDS of the development build of 7cff9f5 (bound 180 missed: 6 markers; highest 196.131; 30 min),,,,,,,,c04_slice_clock_entry.rst

@@ -103,9 +103,9 @@ the 150 MHz column says "same".
 | Coded rate at ten iterations (3,100 cycles) | >= 30 Mb/s, >= 49 Mb/s at 150 MHz | n/a | 44.9 Mb/s | n/a | 49.6 Mb/s | bench, goals |
 
 Summed over the slice and the top, the worst rail drops 0.624% at 136 MHz and 0.684% at 150 MHz
-(own check ir-sum). The kit's extra DRC rules ran in the slice's whole runs (no marker) and have not
-been run on the top's new GDS. The strict antenna deck was last run on the GDS of commit cbfc6e4,
-and missed its bound of 180 at both levels there (highest 196.1, see below). The layout pictures below are release 2.0's;
+(own check ir-sum). The kit's extra DRC rules ran in the slice's whole runs and on the top's GDS of
+commit 7cff9f5 (run s56, 862 rules), with no marker. The strict antenna deck misses its bound of 180
+on that GDS (run s57, highest 196.1, see below). The layout pictures below are release 2.0's;
 the new base's are doc/images/base30_nbldpc_slice.png and doc/images/base30_nbldpc_top.png.
 
 ## Targets and results of release 2.0
@@ -164,13 +164,14 @@ all 30 chains (33 of 33 targets of `make signoff` after its builds and whole run
 hand-off carries the grade's functional SDC. Open for release 3.0:
 
 - Release 3.0 itself is not built: the clean build with `make signoff`, `make handoff` and
-  `signoff run --release` under the four configurations, the kit's extra DRC rules on the top's GDS
-  and the integration datasheet's figures from the release runs.
+  `signoff run --release` under the four configurations, the decks on its GDS and the integration
+  datasheet's figures from the release runs.
 - The strict antenna deck misses its bound of 180 on the new base's GDS (`make antenna-strict` on
-  the development build): each level's report holds 6 markers from 180 to below 200, the highest
-  196.1, on three slice nets of 181, 184 and 189 to 196 accumulated on Metal3. The router's repair
-  with its 15% margin does not reach them, since the router counts a diode on them that the strict
-  deck does not. No marker reaches the kit's limit of 200.
+  the development builds of cbfc6e4 and, for the top, 7cff9f5): each level's report holds 6 markers
+  from 180 to below 200, the highest 196.1, on three slice nets of 181, 184 and 189 to 196
+  accumulated on Metal3. The router's repair with its 15% margin does not reach them, since the
+  router counts a diode on them that the strict deck does not. No marker reaches the kit's limit of
+  200.
 - Slack at 6.666 ns is thin at the top: +0.110 ns in sign-off and in flat timing. No
   register of the top was duplicated and its tree was not skewed on purpose, because the SRAM clock
   advance alone closed the top.
@@ -181,8 +182,6 @@ hand-off carries the grade's functional SDC. Open for release 3.0:
 - The slice was signed off with a drive-4 buffer on its clock pin, and the top drives that pin from
   a drive-1 delay cell at a slew of up to 0.197 ns. The top's timing and flat timing read the slices
   at that slew, but no run judges the slice alone with it.
-- The kit's extra DRC rules and the strict antenna deck were not run on the layout of commit
-  7cff9f5.
 
 Release 2.0, as released:
 
