@@ -21,21 +21,23 @@ release 2.0 at 6.666 ns, the attempts and the clock-tree trials are in run g01.
 
 **Release 2.0** is commit 6c37a9f, built from a clean checkout with an empty build folder by `make
 signoff` (32 of 32 steps, 46.8 min) and `make handoff` (69 of 69 read-back items at each level),
-with SIGNOFF PASS at both levels in the whole runs s41 and s42 and the release runs s43 and s44,
-and every own check passing with its failing case (record runs/a02_new_base.rst). It is a new base
-of both levels whose slice is finished at 45.98% utilization of its core less macros on the final
-database, inside the band of 45.5 to 46.5%, on a die 1.6% smaller than release 1.3's. It meets the
-three exit criteria and is signed off. Its layouts repeat, byte for byte in the final DEFs, those
-of the development build (outline trial 7 and runs s39 and s40). Main has changed both layouts
-since, for release 3.0, so release 2.0 is built from its own commit.
+with SIGNOFF PASS at both levels in the whole runs s41 and s42 and the release runs s43 and s44, and
+every own check passing with its failing case (record runs/a02_new_base.rst). It is a new base of
+both levels whose slice is finished at 45.98% utilization of its core less macros on the final
+database, inside the band of 45.5 to 46.5%, on a die 1.6% smaller than release 1.3's. It is signed
+off and meets exit criteria 1 and 3. The four nets from the top's clock delay cells into the slice
+clock pins were routed without the double-width rule and read by neither the clock-layer report nor the
+clock-slew check, so it misses exit criterion 2 at those four nets. Its layouts repeat, byte for
+byte in the final DEFs, those of the development build (outline trial 7 and runs s39 and s40). Main
+has changed both layouts since, for release 3.0, so release 2.0 is built from its own commit.
 
-**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv held at that commit. The commits after e96b504 and before release 2.0 changed no layout: they added documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
+**Release 1.3** is commit e96b504, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s34 and s35 and the release runs s36 and s37, the top's frozen check against release 1.2 included, every own check passing (33 of 33 steps), the base rebuilt and proved equal to release 1.2's final DEFs, and the mask list in the top's hand-off (record runs/s34_release13.rst). It adds bit 7 of the status word, frame lost, to the top by a change of the metal and via masks alone on the base layers of release 1.2; the change request for that bit is the reason that the frozen RTL changed (record runs/e03_frame_lost.rst). It is signed off and meets exit criteria 1 and 3. The four nets from the delay cells into the slice clock pins were routed without the double-width rule and read by neither the clock-layer report nor the clock-slew check, so it misses exit criterion 2 at those four nets. Its layouts are those of runs s30 and s31, whose figures runs/signoff.csv held at that commit. The commits after e96b504 and before release 2.0 changed no layout: they added documents, run records, the integration figures, the slice's area breakdown (`make slice-area`) and a failing case of the top's floorplan check.
 
-**Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It meets the three exit criteria and is signed off. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
+**Release 1.2** is commit cec5a17, built from a clean checkout by `make signoff` and `make handoff`, with SIGNOFF PASS at both levels in the whole runs s26 and s27 and the release runs s28 and s29, every own check passing, the clock-layer reports and the spare checks of both levels included, and the spare map of each level in the hand-off (record runs/s26_release12.rst). It is signed off and meets exit criteria 1 and 3. The four nets from the delay cells into the slice clock pins were routed without the double-width rule and read by neither the clock-layer report nor the clock-slew check, so it misses exit criterion 2 at those four nets. Its layouts are those of runs s23 and s25, whose figures runs/signoff.csv holds (record runs/e01_spare_cells.rst). The commits after cec5a17 change only documents, run records and the integration figures.
 
-**Release 1.1** is commit 8f49ff4 (runs s19 to s22, record runs/s19_release11.rst), with the layouts of commit 855be59 (s15 to s18, record runs/s15_release11.rst).
+**Release 1.1** is commit 8f49ff4 (runs s19 to s22, record runs/s19_release11.rst), with the layouts of commit 855be59 (s15 to s18, record runs/s15_release11.rst). The four nets from the delay cells into the slice clock pins were routed without the double-width rule and read by neither the clock-layer report nor the clock-slew check, so it misses exit criterion 2 at those four nets.
 
-**Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin.
+**Release 1.0** is commit 1852df3 (runs s10 to s14, record runs/s10_release.rst). It left exit criterion 2 open: 2 trunk nets of the slice and 2 of the top kept the router's metal at a pin, and the four nets from the delay cells into the slice clock pins were routed without the double-width rule and read by neither the clock-layer report nor the clock-slew check.
 
 Between releases 1.3 and 2.0 (run a02): the slice's combiner keeps a total and the edges' own
 vectors (470 flops fewer, same function; the change request for release 2.0 is the reason that the
@@ -57,7 +59,7 @@ Between releases 1.2 and 1.3 (run e03): status bit 7 is 1 in the status word of 
 
 Between releases 1.1 and 1.2 (runs e01 and e02): both levels carry spare cells in their base layers, in clusters of 19 (two scan flops on the core clock tree, NAND2, NOR2, inverters, XOR2, XNOR2, MUX2, AOI21, OAI21, a drive-4 buffer and tie cells) on a regular grid: 36 clusters, 684 cells and 10,190 um2 in the slice, where the placed utilization rose from 46.1% to 46.9%, and 43 clusters, 817 cells and 12,171 um2 in the top's north band. Every row position lies within 140.6 um (slice) and 193.6 um (top) of a cluster. The landing step routes a trunk fault against a macro again around a temporary obstruction, and its first pass now settles every trunk at both levels. The top's layout constraints bound its share of the shift-mode core reset into the slices. Setup slack moved from +0.159 to +0.286 ns in the slice and from +0.144 to +0.132 ns at the top, fast-corner hold from +0.096 to +0.100 ns and from +0.101 to +0.094 ns, flat hold from +0.076 to +0.056 ns, and power from 38.9 to 39.2 mW and from 199.5 to 201.9 mW.
 
-Between releases 1.0 and 1.1 (run c03): clock cells whose landing was blocked are moved to free landings after routing (7 cells of the slice, 26 moves of 1.4 to 24.8 um; 3 cells of the top, 7 moves of 1.4 um), and setup and hold are repaired on the routed layout after the moves (650 new or changed cells in the slice, 188 at the top). All trunk nets now meet the clock-layer rule (259 in the slice, 506 at the top). Setup slack fell from +0.272 to +0.159 ns in the slice and from +0.319 to +0.144 ns at the top; fast-corner hold rose from +0.013 to +0.096 ns in the slice and from +0.053 to +0.101 ns at the top. The slice has 475 more placed cells (37,469) and 0.3% more wire.
+Between releases 1.0 and 1.1 (run c03): clock cells whose landing was blocked are moved to free landings after routing (7 cells of the slice, 26 moves of 1.4 to 24.8 um; 3 cells of the top, 7 moves of 1.4 um), and setup and hold are repaired on the routed layout after the moves (650 new or changed cells in the slice, 188 at the top). All trunk nets that the report read now meet the clock-layer rule (259 in the slice, 506 at the top); the four nets into the slice clock pins were not among them. Setup slack fell from +0.272 to +0.159 ns in the slice and from +0.319 to +0.144 ns at the top; fast-corner hold rose from +0.013 to +0.096 ns in the slice and from +0.053 to +0.101 ns at the top. The slice has 475 more placed cells (37,469) and 0.3% more wire.
 
 ![Routed top with the four slices](doc/images/nbldpc_top.png)
 
@@ -122,8 +124,8 @@ same `make signoff` ran on those layouts. The runs are recorded in runs/ (record
 | Hold slack, slow / fast corner | >= 0 ns | +0.200 / +0.075 ns | +0.207 / +0.094 ns | sign-off |
 | Flat timing, top with the routed slices | >= 0 ns | n/a | setup +0.180 ns, hold +0.072 ns (worst of both modes and three corners; every routed net annotated) | own, flat-timing |
 | Clock skew across the slice boundary | <= 0.5 ns from the mean | n/a | worst 0.202 ns from the mean (aged slow corner) | own, clock-skew |
-| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.249 ns | 0.374 ns | own, clock-slew |
-| Clock nets above the leaves on their layers at double width | no exception | met: 197 of 197 nets (0.0 um narrow, 0.0 um off the layers) | met: 522 of 522 nets (0.0 um narrow, 0.0 um off the layers) | own, clock-layers |
+| Clock-tree pin slew, slow corner | <= 0.5 ns | 0.249 ns | 0.374 ns at the pins read; the delay cells' outputs and the four slice clock pins were not read | own, clock-slew |
+| Clock nets above the leaves on their layers at double width | every such net | 197 of 197 nets (0.0 um narrow, 0.0 um off the layers) | missed: 522 of 522 nets read on the rule, but the four nets from the delay cells into the slice clock pins were routed without the double-width rule and not read | own, clock-layers |
 | Static IR drop | 1.5% slice, 1.0% top, 2.5% summed | 0.055% | 0.582% | sign-off; own ir-sum |
 | DRC, LVS, router violations | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | Utilization, placed cells over core less macros, final database | 45.5 to 46.5% | 45.98% (555,753 um2 in 1,208,742 um2) | n/a | own, floorplan (final DEF) |
@@ -149,7 +151,7 @@ its final database, which missed the 46% of the floorplan targets (run a01).
 | Criterion | State |
 |---|---|
 | 1. Clean sign-off at both levels, aged library and tightened limits | met: SIGNOFF PASS at both levels (s41, s42; with --release s43, s44) |
-| 2. Every clock net above the leaf level on its permitted layers at double width, no exception | met: 197 of 197 slice nets and 522 of 522 top nets on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width |
+| 2. Every clock net above the leaf level on its permitted layers at double width | missed at four top nets: 197 of 197 slice nets and 522 of 522 top nets read are on Metal3 and Metal4 (slice) or Metal4 and Metal5 (top) at double width, but the four nets from the delay cells into the slice clock pins were routed without the double-width rule and read by no check |
 | 3. The sustained-workload run meets the coded rate | met: 44.9 Mb/s coded at ten iterations against 30 Mb/s (test=workload) |
 
 ## What is closed and what is open
@@ -186,12 +188,14 @@ hand-off carries the grade's functional SDC. Open for release 3.0:
 Release 2.0, as released:
 
 Both levels end SIGNOFF PASS in the release build of release 2.0, and the own checks pass: flat
-timing of the top with its slices in both modes at three corners, with every routed driver and
-every one of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the
-boundary, the clock-layer reports of both levels, clock slew, the floorplan targets on the placed
-and the final DEFs of both levels (the slice's utilization in its placement band and in its final
-band), the spare checks of both levels, scan shift of all 30 chains on the final netlists and the
-four-state reset check, each with its bad-input test. signoff/pending is empty.
+timing of the top with its slices in both modes at three corners, with every routed driver and every
+one of the 948 boundary nets annotated, IR drop summed over the levels, clock skew across the
+boundary, the clock-layer reports of both levels and clock slew (neither read the four nets from the
+delay cells into the slice clock pins, so exit criterion 2 is missed at those nets), the floorplan
+targets on the placed and the final DEFs of both levels (the slice's utilization in its placement
+band and in its final band), the spare checks of both levels, scan shift of all 30 chains on the
+final netlists and the four-state reset check, each with its bad-input test. signoff/pending is
+empty.
 
 The strict antenna deck (`make antenna-strict`) finds no ratio of 200 or more on release 2.0's
 slice GDS (highest 198.1) or the top's (highest 199.97). The kit's extra DRC rules ran in the
